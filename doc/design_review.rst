@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Findings R1 to R12 come from the first review and S1 to S6 from the second,
+which covered the changes that the first one caused. Every fix is part of the
+specification, and every finding is covered by a testbench run or another
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back minimum TLPs put the end of one TLP and two starts into one
+       block, which needs three receive LCRC computations, and with two engines
+       the third TLP fails and is replayed forever.
+     - serious
+     - The receive side has ``MAX_STARTS`` + 1 LCRC engines. Transmit computes
+       the LCRC before packing, in beat alignment, where two engines suffice.
+     - workload, rx_burst
+   * - R2
+     - Posted writes with 9-dword payloads need 1.14 data queue writes per
+       cycle against 1, and credits counted in beats cannot be returned
+       exactly, so posted traffic stops.
+     - serious
+     - Payloads are stored in 4-dword units, one data credit each, in two
+       independently addressed halves, with a short skid.
+     - rx_data
+   * - R3
+     - A burst of 64 minimum reads at 1.6 per cycle overflows a four-entry
+       header staging at the 11th read, and Naks repeat every ten reads.
+     - serious
+     - One staging pool of 24 headers (64 x 0.375) for all three classes.
+     - rx_burst
+   * - R4
+     - With the staging full, the store drops a TLP that the sequence check
+       has already passed, so it is lost or a later TLP is delivered twice.
+     - serious
+     - The sequence check counts staging occupancy and treats a TLP that
+       would overflow it like one with a bad LCRC.
+     - errors
+   * - R5
+     - Configuration messages never reach the posted queue, so their credits
+       never return, and after 64 of them the host can send no posted TLP.
+     - serious
+     - The configuration unit reports each message it takes, and its credits
+       are returned then.
+     - config
+   * - R6
+     - With the posted ready low, a completion reaches the fabric ahead of
+       earlier posted writes, and the accelerator reads stale data.
+     - serious
+     - Non-posted TLPs and completions carry a stamp of the posted count and
+       wait until the egress has sent that many posted TLPs.
+     - rx_order
+   * - R7
+     - After a reset of one domain alone, the block restarts at sequence 0
+       while the partner stays in DL_Active, and the link never recovers.
+     - serious
+     - ``pipe_link_down_req`` is high while either reset is active, and the
+       link leaves DL_Inactive only after ``pipe_link_up`` has been low and
+       then high.
+     - reset_lclk, reset_fclk
+   * - R8
+     - One TLP start per receive beat limits the receive side to about 6
+       dwords per cycle for mixed-class minimum TLPs.
+     - moderate
+     - The receive stream has two 4-dword segments per beat, each able to
+       start a TLP with its own header.
+     - rx_burst
+   * - R9
+     - A 48-entry region pointer wraps from 47 to 0 with three bits changing,
+       so the synchronized pointer can take a wrong value.
+     - moderate
+     - Every pointer uses a Gray sequence that changes one bit at the wrap too.
+     - unit Gray check
+   * - R10
+     - A 5-dword TLP fills dwords 0 to 4 of a transmit beat, and with starts
+       only at dwords 0 and 4 transmit runs at 7 dwords per cycle.
+     - moderate
+     - A TLP may start at any even dword of a transmit beat.
+     - workload, basic
+   * - R11
+     - The sequence map entry for an Ack was registered at the end of cycle
+       5, so the gate saw freed space only in cycle 7.
+     - moderate
+     - The sequence map is addressed in cycle 3, in parallel with the DLLP
+       CRC check.
+     - turnaround assertion in every run, replay
+   * - R12
+     - The scan_en tree settles about 5.7 ns after tclk, and a capture pulse
+       2 ns after its synchronized fall would meet registers still shifting.
+     - moderate
+     - Each clock controller waits 8 raw clock cycles after the synchronized
+       fall, which is the written reason for leaving it untimed in capture.
+     - clock-controller simulation, shift-mode timing
+   * - S1
+     - A data region's Gray pointer moves by two units per fclk cycle on read
+       and by up to 16 at the commit of a 256-byte payload, so the other clock
+       can read a false value.
+     - serious
+     - Each region has a pointer pair per half, and the published write
+       pointer of a half advances one unit per cycle.
+     - unit Gray check, rx_data
+   * - S2
+     - A non-posted request without credit at the queue head blocks the
+       completions and posted requests behind it, which can deadlock the
+       link.
+     - serious
+     - A non-posted park of 4 TLPs, with ``fab_tx_np_ready`` reserving park
+       room before a non-posted TLP enters the queue.
+     - credits
+   * - S3
+     - The posted count wraps while a non-posted request or completion waits
+       with its ready low, and the comparison then holds it forever.
+     - serious
+     - Each waiting entry has a release bit, set when the count reaches its
+       stamp and kept.
+     - rx_order
+   * - S4
+     - The stamp leaves out posted requests still in the staging pool, so a
+       read can pass earlier writes.
+     - serious
+     - The stamp counts fabric-bound posted TLPs accepted by the sequence
+       check, including staged ones and earlier ones in the same block, and
+       leaves out configuration messages.
+     - rx_order
+   * - S5
+     - After a link loss without a reset, InitFC advertises receive space
+       that committed TLPs still occupy, and the partner overruns it.
+     - serious
+     - Committed TLPs keep going to the fabric, and InitFC starts only when
+       every receive queue is empty. The transmit queue is kept, the replay
+       buffer's TLPs are lost with the link, and a partly received TLP is
+       dropped.
+     - errors
+   * - S6
+     - The receive stream does not say what happens to a beat whose class
+       stops being ready, while ``fab_rx_valid`` has no backpressure.
+     - moderate
+     - Each class ready is advance permission for whole TLPs, and the fabric
+       takes every TLP that starts within two fclk cycles of its ready
+       falling.
+     - rx_order

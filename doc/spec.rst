@@ -1,0 +1,813 @@
+Sokolov-DLL specification
+=========================
+
+Sokolov-DLL is the data link layer of one coherent host port of the training
+accelerator. It takes transaction layer packets (TLPs) from the fabric, gives
+them sequence numbers and LCRCs, frames them and stripes them over an x8 PIPE
+interface at 32 GT/s, and keeps a copy of each until the partner acknowledges
+it. In the other direction it destripes the lanes, checks every TLP, sorts the
+good ones by class and hands them to the fabric in an order that the PCI
+Express ordering rules allow. Flow control, Ack and Nak, replay and link state
+follow the PCI Express Base Specification, Data Link Layer chapter, with the
+additions written here. Each direction moves eight dwords (32 bytes) per lclk
+cycle, which is 256 Gb/s.
+
+The block is one flat ASAP7 block, ``sokolov_dll``, of about 70,000 standard
+cells and 24 SRAM macros. The accelerator has two host ports, and the second
+port uses the same layout, so nothing in the block depends on which port it
+serves.
+
+The ports, registers and the outcome of every request that can meet another
+on one resource are given in the interface description. This page gives the
+design, its sizes and margins, the floorplan and the plan for verification.
+
+The block in its strip
+----------------------
+
+The block sits in a strip between the PHY row and the fabric. The PHY abuts
+the south edge and the fabric the north edge, so the height of the block is
+fixed by the strip and only its length is free. The length is set at RTL
+freeze.
+
+=========  =====================================================================
+Edge       What is placed there
+=========  =====================================================================
+south      PIPE lanes 0 (west) to 7 (east), lclk, lrst_n and the PHY control pins between lanes 3 and 4
+north      receive stream over the receive queues, then fclk and frst_n, then the transmit stream over the transmit queue
+west       tclk, test control, scan inputs and outputs
+east       no pins
+=========  =====================================================================
+
+Clocks and modes
+----------------
+
+Clocks
+~~~~~~
+
+=====  ===========  =======================================  ===================================
+Clock  Period       Source                                   Pin
+=====  ===========  =======================================  ===================================
+lclk   1.000 ns     PIPE clock of the PHY                    south edge, between lanes 3 and 4
+fclk   0.833 ns     fabric PLL, asynchronous to lclk         north edge, between the two streams
+tclk   10.0 ns      test controller, asynchronous to both    west end
+=====  ===========  =======================================  ===================================
+
+Every constraint file creates exactly these three clocks on their ports and no
+generated clock. Setup is checked at the slow corner (SS, 0.63 V, 100 C) and
+hold at the fast corner, both with 5% on-chip variation.
+
+=====  =================  ================  ==================  ===============
+Clock  Setup uncertainty  Hold uncertainty  Skew in the domain  Insertion delay
+=====  =================  ================  ==================  ===============
+lclk   30 ps              10 ps             80 ps or less       350 ps or less
+fclk   25 ps              10 ps             80 ps or less       350 ps or less
+tclk   300 ps             10 ps             as lclk and fclk    not limited
+=====  =================  ================  ==================  ===============
+
+Insertion delay is measured from the clock pin to the register clock pin,
+through the clock controller. In shift, tclk reaches the registers through
+the controllers and the same trees as the fast clocks.
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+Each fast domain has its own clock controller (``dll_occ``), placed beside its
+clock pin. The controller's output, ``lclk_core`` or ``fclk_core``, clocks
+every register of its domain. In functional mode it passes its fast clock. In
+shift it passes tclk. In capture it gives exactly the number of pulses on its
+pulse-count input (``test_lclk_pulses`` or ``test_fclk_pulses``, 0, 1 or 2),
+one functional period apart.
+
+The capture sequence in one controller is:
+
+1. scan_en falls. The controller synchronizes the fall into its own domain
+   with two flip-flops on its raw fast clock.
+2. The controller waits 8 cycles of its raw clock.
+3. It opens a clock gate for the requested number of pulses and closes it
+   again.
+4. When scan_en rises, it switches back to tclk.
+
+The switch between tclk and the pulse gate takes place only while both clocks
+are low, so neither mode change produces a runt pulse. The controller's own
+control registers run on the raw fast clock and are not on the scan chains.
+
+Modes
+~~~~~
+
+=======  =========  ==========================  ===============================================
+Mode     test_mode  scan_en                     lclk and fclk registers are clocked by
+=======  =========  ==========================  ===============================================
+func     0          0                           lclk and fclk
+shift    1          free, timed against tclk    tclk, through each controller
+capture  1          0                           lclk and fclk through the pulse gate, at full rate
+=======  =========  ==========================  ===============================================
+
+In shift the controllers' select is held by case analysis on their inner pins,
+and scan_en is left free so that its buffer tree and every shift path are
+timed against tclk. Every port has a 4 ns budget against tclk in shift.
+
+Capture is timed at full frequency in each domain, to the same targets as
+func, with the controller in the clock path.
+
+What is left untimed
+~~~~~~~~~~~~~~~~~~~~
+
+Each exception below is written into the constraint files with its reason.
+
+* Paths between lclk, fclk and tclk are asynchronous in every mode. Every
+  crossing is a Gray-coded pointer through a two-flop synchronizer
+  (``dll_sync``), a queue word read only under such a pointer, a level
+  through a ``dll_sync`` (``fab_dl_up`` and the cross-domain resets), or a
+  static test input. The Gray-coded pointer bits and the queue words are held
+  to a maximum data-path delay of one fclk period (0.833 ns), so that the
+  receiving side sees at most one step of a pointer in flight.
+* The fall of scan_en in capture. The controller waits 8 raw clock cycles
+  after its synchronized fall before the first pulse, and shift mode times
+  the scan_en tree against tclk, so the tree has settled before any register
+  captures.
+* test_mode and the pulse-count inputs are static in each mode and are set
+  by case analysis.
+* lrst_n and frst_n are asynchronous at the pins and enter only the
+  synchronizers of ``dll_reset``. They carry the test ports' 4 ns budget and
+  no other timing.
+
+Link format
+-----------
+
+Byte order
+~~~~~~~~~~
+
+A 256-bit word holds 32 bytes, and byte b is bits 8b+7 to 8b. Bytes go on the
+link in increasing b. Dword k is bits 32k+31 to 32k, and dword 0 goes first.
+
+Lane k carries bits 32k+31 to 32k of ``pipe_tx_data`` and ``pipe_rx_data``,
+and bits 4k+3 to 4k of the datak buses. Byte b of a 32-byte block travels on
+lane b mod 8 as byte b div 8 of that lane's word. In other words,
+``pipe_tx_data[32*(b%8) + 8*(b/8) +: 8]`` is block byte b, and datak bit
+4*(b%8) + b/8 marks it as a control symbol.
+
+Tokens
+~~~~~~
+
+=======  ======  ============================================================
+Symbol   Value   Use
+=======  ======  ============================================================
+STP      8'hFB   start of a TLP
+SDP      8'h5C   start of a DLLP
+END      8'hFD   end of a packet
+EDB      8'hFE   end of a nullified TLP (never sent by the block)
+idle     8'h00   data byte with datak low
+=======  ======  ============================================================
+
+Control symbols have their datak bit high. Every packet starts on a dword
+boundary of the 32-byte block. A receiver ignores a block with any
+``pipe_rx_valid`` bit low, as idle. A TLP that ends in EDB is discarded like a
+TLP with a bad LCRC.
+
+Framing
+~~~~~~~
+
+A TLP on the link is STP, a two-byte sequence field, the TLP bytes (a
+multiple of 4), the 4-byte LCRC and END, so it takes its own length plus 8
+bytes. A minimum TLP (3-dword header, no data) therefore takes 20 bytes, or 5
+dwords. The sequence field is ``{4'b0000, seq[11:8]}`` followed by
+``seq[7:0]``.
+
+A DLLP is SDP, 4 content bytes, 2 CRC bytes and END, or 2 dwords.
+
+=========  ==============================================================
+DLLP       Content bytes 0 to 3
+=========  ==============================================================
+Ack        8'h00, 8'h00, ``{4'b0, seq[11:8]}``, ``seq[7:0]``
+Nak        8'h10, 8'h00, ``{4'b0, seq[11:8]}``, ``seq[7:0]``
+InitFC1    8'h40 + class, then the credit fields
+InitFC2    8'hC0 + class, then the credit fields
+UpdateFC   8'h80 + class, then the credit fields
+=========  ==============================================================
+
+The class code is 8'h00 for posted, 8'h10 for non-posted and 8'h20 for
+completion. The credit fields are byte 1 ``{2'b00, hdr[7:2]}``, byte 2
+``{hdr[1:0], 2'b00, data[11:8]}`` and byte 3 ``data[7:0]``, with an 8-bit
+header field and a 12-bit data field. One data credit is 16 bytes (4 dwords).
+A field of 0 in an InitFC means an infinite number of credits.
+
+CRCs
+~~~~
+
+The LCRC is the CRC-32 that Python's ``zlib.crc32`` computes, taken over the
+two sequence field bytes and then the TLP bytes, in link order. The 32-bit
+result r is sent as 4 bytes, r[7:0] first. The DLLP CRC is a CRC-16 with
+polynomial 16'h100B, processed in reflected order, initial value 16'hFFFF and
+a final complement, over the 4 content bytes, sent low byte first. The
+functions ``lcrc()`` and ``dllp_crc()`` of the reference model
+(``model/dll_crc.py``) are the golden definitions, and receivers check with
+the same functions. The polynomials are those of the Data Link Layer chapter.
+
+Packet starts per block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``MAX_STARTS``, a parameter of the top, is the number of packet starts in one
+32-byte block, on both sides. You can set it from 1 to 3, and it is planned
+at 2. A
+receiver reports a block with more starts as a framing error, drops the whole
+block and schedules a Nak.
+
+At 2, back-to-back minimum TLPs fill the link, because they need 8 / 5 = 1.6
+starts per block on average. At 1 they fill 5 dwords of every 8.
+
+Transmit
+--------
+
+Transmit queue
+~~~~~~~~~~~~~~
+
+``dll_tx_ingress`` registers each fabric beat and writes it into
+``dll_tx_queue``, which holds 64 beats of 256 bits in four 64x64 register
+files, written on fclk and read on lclk. The start and end markers of each
+beat ride in a small register array beside the macros under the same
+Gray-coded pointers. The queue keeps the fabric's order.
+
+Decode and credit gate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The framer reads one beat per lclk cycle. One stage ahead of the gate it
+decodes the class, the data credits and the replay space of the next two
+TLPs and registers them. ``dll_credit`` then decides up to two TLPs in one
+cycle against registered counts of the partner's available credit and of the
+free replay space, and updates its counters in the same cycle. The second TLP
+is granted only if the first is. A TLP needs one header credit and
+ceil(payload dwords / 4) data credits of its class, and
+8 * ceil((TLP bytes + 6) / 8) bytes of replay space. The gate never lets the
+replay buffer hold more than 16,384 bytes or 256 TLPs.
+
+A posted TLP or completion that lacks credit holds the TLPs behind it. A
+non-posted TLP that lacks credit moves from the head of the queue into the
+non-posted park, which holds 4 TLPs of up to 16 dwords each. Posted TLPs and
+completions then pass it, as the ordering rules allow. Parked TLPs are offered
+to the gate again when non-posted credit returns, in their own order and
+ahead of any non-posted TLP still in the queue. While the park holds TLPs, a
+non-posted TLP at the queue head joins the park behind them, so non-posted
+TLPs keep their order.
+
+A non-posted TLP is accepted from the fabric only when the park has room
+reserved for it (``fab_tx_np_ready``), so every non-posted TLP in the queue
+has a place in the park. Without that reservation a non-posted TLP could wait
+at the queue head with the park full, and hold back the completions that the
+partner needs before it returns non-posted credit. The reservation also
+bounds the rate of non-posted TLPs. At most 4 are between the fabric and the
+gate, and a slot is free again only after its TLP is granted and the release
+has crossed back into fclk (planned about 12 lclk cycles, to be confirmed
+from the RTL). A stream of non-posted TLPs alone is therefore limited to
+about one TLP every 3 cycles.
+
+Sequence numbers and LCRC
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A granted TLP's sequence number is the count of TLPs granted since the link
+last entered DL_Inactive, modulo 4096. The framer computes the LCRC in three
+stages, still in the queue's beat alignment, before packing. A beat holds at
+most two TLP pieces, so two transmit LCRC engines are enough.
+
+Packer and lanes
+~~~~~~~~~~~~~~~~
+
+The packer places TLPs, DLLPs from ``dll_tx_dllp``, replayed TLPs and
+configuration replies into the dword slots of each 32-byte block, with at
+most ``MAX_STARTS`` starts. ``dll_tx_dllp`` offers Ack and Nak ahead of flow
+control DLLPs, and a Nak replaces a pending Ack. ``dll_tx_lanes`` stripes
+the block into lane output registers at the pins. When nothing is due, the
+lanes carry idle.
+
+Replay
+------
+
+The replay buffer is eight 256x64 single-port macros taken as the banks of a
+64-byte row, 16 KB in all. ``dll_replay`` writes every transmitted TLP as it
+is sent (sequence field, TLP and LCRC) from an 8-byte aligned byte pointer.
+The last 8-byte word of a TLP is padded because the macros have no write
+mask. Two 128x64 register files, one for even and one for odd sequence
+numbers, map each sequence number to its start pointer and length. The
+parity split gives the two writes per cycle that two grants need.
+
+An Ack reads the sequence map entry of the sequence number that it
+acknowledges and frees the buffer up to that TLP's end. A Nak first does the
+same, and then the block replays every unacknowledged TLP in order from the
+oldest, which the free pointer already marks. When the replay timer (default
+1024 lclk cycles) expires, a replay starts in the same way. New TLPs wait while a replay is
+in progress and follow the last replayed TLP, so the partner sees the sequence
+numbers without a gap. Timer start, restart and stop follow the Data Link
+Layer chapter.
+
+An Ack or Nak whose sequence number is neither ACKD_SEQ nor that of an
+unacknowledged TLP is discarded. REPLAY_NUM counts replays without forward
+progress and returns to 0 when an Ack or Nak frees at least one TLP. The
+fourth replay of the same TLP raises ``pipe_retrain_req`` for one cycle and
+counts a REPLAY_NUM rollover.
+
+Each bank has its own row address and a read register beside it, and a
+realignment stage follows before the packer.
+
+Receive
+-------
+
+Deframer and LCRC check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``dll_rx_lanes`` registers each lane at its pins and destripes the block. The
+deframer finds the tokens and splits up to ``MAX_STARTS`` packets per block.
+A block can end one TLP and start ``MAX_STARTS`` more, so the receive side has
+``MAX_STARTS`` + 1 LCRC engines. DLLPs go to ``dll_rx_dllp``, which checks
+their CRC and passes Ack and Nak to the replay unit and InitFC and UpdateFC to
+the credit unit.
+
+Sequence check
+~~~~~~~~~~~~~~
+
+The sequence check in ``dll_rx_seq`` decides the fate of every TLP. It follows
+the receive rules of the Data Link Layer chapter (NEXT_RCV_SEQ, duplicates
+acknowledged and discarded, one Nak until a good TLP arrives), with one
+addition. It tracks the occupancy of the header staging pool, counting TLPs
+that it has passed but that have not yet reached the pool, and treats a TLP
+that would find no staging space like one with a bad LCRC. NEXT_RCV_SEQ then
+does not advance and a Nak follows, so no TLP is lost or delivered twice.
+This happens only when the partner exceeds its credits, and the overflow
+counter records it.
+
+A TLP is committed only after its LCRC and its sequence number pass. Acks are
+coalesced. The block sends an Ack for NEXT_RCV_SEQ - 1 at the latest when the
+Ack coalescing timer (default 32 lclk cycles) expires after the first
+unacknowledged good TLP.
+
+Staging pool and header queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dll_rx_store`` sorts good TLPs by class. Each class's header queue is two
+64x64 register files side by side, 128 bits by 64 entries, written at most
+once per cycle. One staging pool of 24 headers, used by all three classes,
+stands in front of the header queues. Vendor-defined messages addressed to the
+block go to ``dll_config`` and never to a queue.
+
+Data queue and regions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Payloads are stored in 4-dword units, one data credit each, in the data
+queue. Its four 128x64 register files form two 128-bit halves with their own
+addresses, 256 units (4 KB) in all. The queue is split into three regions.
+
+==========  =====  ===============
+Region      Units  Units per half
+==========  =====  ===============
+posted      96     48
+non-posted  32     16
+completion  128    64
+==========  =====  ===============
+
+Consecutive units of a region alternate between the halves, so two units can
+be written in one cycle, and a short skid absorbs two regions that want the
+same half in one cycle. The fclk side reads two units per cycle, one from
+each half, and aligns them to its segments.
+
+Gray pointers
+~~~~~~~~~~~~~
+
+Every region has a write pointer and a read pointer per half, and every header
+queue has one pair. Each pointer moves by at most one step per cycle of its
+own clock, so the synchronized copy in the other domain is always either the
+old value or the new one. The fclk side reads at most one unit per half per
+cycle. The lclk side commits a whole payload at once, so it publishes its
+write pointer of each half one unit per cycle behind the commit. A 256-byte
+payload (16 units) is therefore published over 8 cycles.
+
+Each pointer counts to twice the depth it covers, so that a full half can be
+told from an empty one. A pointer whose count is not a power of two takes its
+codes symmetrically from the middle of the next larger reflected Gray code, so
+the wrap changes one bit too. The 96 codes of a posted half are codes 16 to
+111 of the 7-bit reflected Gray code.
+
+Egress and ordering
+~~~~~~~~~~~~~~~~~~~
+
+``dll_rx_egress`` reads headers and units on fclk and sends up to two TLP
+starts per beat on ``fab_rx_*``. Posted TLPs may pass non-posted TLPs and
+completions. Non-posted TLPs and completions never pass an earlier posted
+TLP. Order is kept within each class.
+
+The ordering rule is kept with stamps. When the sequence check accepts a
+non-posted TLP or a completion, it stamps it with the count of fabric-bound
+posted TLPs accepted so far. The count includes posted TLPs still in the
+staging pool and earlier ones in the same block, and leaves out configuration
+messages, which never reach the fabric. The egress counts the posted TLPs it
+has started on the port. It may start a waiting non-posted TLP or completion
+once that count has reached the stamp. Each waiting entry has a release bit,
+set when the count reaches its stamp and kept until the entry leaves, because
+the count can wrap while the entry waits (its class ready low, posted traffic
+flowing), and a plain comparison would then hold it forever.
+
+Class readies
+~~~~~~~~~~~~~
+
+``fab_rx_ready`` gives one bit per class, and each bit is advance permission
+for whole TLPs. The egress registers the readies and starts a TLP of class c
+in the beat of cycle n only if ``fab_rx_ready[c]`` was high in cycle n - 2.
+Once a TLP has started, its remaining beats follow without regard to the
+ready, because ``fab_rx_valid`` has no per-beat backpressure. After the
+fabric lowers a ready in cycle k, TLPs of that class can still start in
+cycles k and k + 1. The fabric must take them whole, which can be up to four
+headers and 76 payload dwords of the class.
+
+Credits
+-------
+
+The block advertises the sizes of its receive queues, so a partner that keeps
+to its credits never overruns them.
+
+==========  ==============  =================
+Class       Header credits  Data credits
+==========  ==============  =================
+posted      64              96 (1,536 bytes)
+non-posted  64              32 (512 bytes)
+completion  64              128 (2,048 bytes)
+==========  ==============  =================
+
+Completions get the largest region because reads issued by the accelerator
+return data at up to the link rate. The posted region holds six writes of the
+maximum payload of 256 bytes. Non-posted TLPs with data are atomics, I/O and
+configuration writes, of at most 32 bytes each.
+
+In DL_Init the credit unit sends InitFC1 and then InitFC2 for each class with
+these values and collects the partner's values, as the Data Link Layer chapter
+describes. It raises ``fc_init_done`` when the exchange is complete, and the
+link enters DL_Active. The gate checks each TLP against the partner's limits
+with the modular arithmetic of the specification, and a partner's field of 0
+never limits.
+
+Credits return as the fabric side frees headers and units, which the lclk side
+sees through the synchronized read pointers. ``dll_credit`` sends an UpdateFC
+for a class when that class's total of allocated credits has changed. A
+pending UpdateFC carries the latest total, so at most one waits per class.
+``dll_config`` reports each configuration message it takes, and its credits
+(one posted header, and one posted data credit if it carried data) are
+returned then.
+
+A class is sustained at the link rate only while its credit loop is shorter
+than the time its data credits cover at 32 bytes per cycle. That is 48 cycles
+for posted, 16 for non-posted and 64 for completion data. The loop includes
+the pointer crossing, the UpdateFC DLLP through the transmit pipeline, both
+PHYs and the partner's receive path. It is planned at about 25 cycles plus
+the PHY latency, to be confirmed from the RTL.
+
+Configuration
+-------------
+
+The block is configured by posted vendor-defined messages routed by ID. A
+message whose header has message code 8'h7F in byte 7 and the block's vendor
+ID (16'hFFFE) in bytes 10 and 11 goes to ``dll_config``. Byte 12 holds the
+opcode, byte 13 the register address (a dword index) and byte 6 the tag.
+
+======  ===================  ======  =====================================
+Access  Fmt/Type             Opcode  Reply
+======  ===================  ======  =====================================
+read    8'h32 or 8'h72       0       opcode 2, data dword = register value
+write   8'h72                1       opcode 3, data dword = 0
+======  ===================  ======  =====================================
+
+The data dword of a read request is ignored.
+
+The reply is a message of Fmt/Type 8'h72 with Length 1, the same tag and the
+requester and target IDs swapped, 5 dwords in all. It waits in a one-TLP
+buffer, needs posted credit like any TLP and gets a sequence number. The
+framer takes it between two queue TLPs. The block takes a configuration
+message only when its reply buffer is free, so accesses are answered one at a
+time, in arrival order. A configuration message with the block's vendor ID
+and any other opcode, or a write without data, is consumed without effect and
+without reply, and its credits are returned. The registers are listed in the
+interface description.
+
+Link state
+----------
+
+``dll_link`` keeps the state of the Data Link Layer chapter.
+
+=============  ==========================================================================
+State          Entered when
+=============  ==========================================================================
+DL_Inactive    reset, or ``pipe_link_up`` falls in any state
+DL_Init        ``pipe_link_up`` has been seen low and then high since the last entry to DL_Inactive, and every receive queue is empty
+DL_Active      the InitFC exchange of every class is complete
+=============  ==========================================================================
+
+On entry to DL_Inactive the sequence numbers (NEXT_TRANSMIT_SEQ, NEXT_RCV_SEQ
+and ACKD_SEQ) restart at 0, the replay buffer is emptied and its TLPs are
+lost, and the partner's credits are cleared. ``fab_dl_up`` follows DL_Active
+through a register in lclk and a two-flop synchronizer in fclk.
+
+Link loss without a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``pipe_link_up`` falls with neither reset active, the block keeps what it
+can deliver.
+
+* TLPs waiting in the transmit queue and the non-posted park stay there and
+  are sent after DL_Active, with new sequence numbers.
+* TLPs in the replay buffer are lost with the link.
+* The receive queues keep delivering committed TLPs to the fabric.
+* A received TLP that is not yet committed is dropped.
+* The link stays in DL_Inactive until every receive queue and the staging
+  pool are empty, so that InitFC advertises only free space.
+
+If the fabric holds a class ready low, the link waits for it.
+
+Resets
+------
+
+lrst_n and frst_n are active low and asynchronous at the pins. The scan
+flip-flops have no asynchronous reset, so ``dll_reset`` synchronizes each
+reset pin with two flip-flops into both domains, and every register resets
+synchronously. ``lclk_rst`` is active while either pin is low, as seen in
+lclk, and ``fclk_rst`` the same in fclk.
+
+A reset of either domain alone therefore resets both domains. It empties both
+queues between the domains, loses every TLP in them and in the replay buffer,
+returns the registers to their reset values and takes the link to DL_Inactive.
+The partner must restart too, so ``pipe_link_down_req`` asks the PHY to take
+the link down while either reset is active. Both ends then restart from
+sequence number 0 with InitFC. No port accepts a transfer while the logic
+behind it is in reset. ``fab_tx_ready`` and ``fab_tx_np_ready`` stay low,
+``fab_rx_valid`` and ``fab_dl_up`` stay low, and the lanes carry idle.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset pin must stay low long enough for its fall to reach each domain and
+for that domain to clear its deepest pipeline. In each domain this takes:
+
+* 1 cycle, because the pin is sampled asynchronously,
+* 2 cycles through the two synchronizer stages,
+* 8 cycles for the deepest chain of registers that clear from the stage
+  before them.
+
+Each reset pin must reach both domains, through a synchronizer in each
+direction, so each must be held low for 11 lclk cycles and for 11 fclk
+cycles. At the functional clocks that is 11 ns (11 fclk cycles take 9.2 ns).
+Both clocks must run while a reset pin is low. The testbench confirms the
+length with each reset alone and both together, from a random start state
+and at each cycle of a transfer between the clocks. The pipeline depth of 8
+is the planned ceiling and will be confirmed from the RTL.
+
+After the pins rise, each domain leaves reset 2 to 3 of its own cycles later,
+so the two domains can leave reset up to 3 cycles of the slower clock apart.
+While either pin is low, both sides of every crossing are in reset, so both
+pointers of each crossing are cleared before either side moves again. A side
+that leaves reset first sees the other side's pointer at its reset value.
+
+Sizes and margins
+-----------------
+
+Replay buffer
+~~~~~~~~~~~~~
+
+The replay buffer must hold everything sent during the Ack round trip, which
+is both pipelines, both PHYs and the partner's Ack coalescing delay. At 32
+bytes per cycle, 16 KB covers 512 cycles of TLPs of the maximum payload. A
+minimum TLP takes 24 bytes of replay space, and 256 entries cover 160 cycles
+of back-to-back minimum TLPs at 1.6 per cycle. The block's own share of the
+round trip is the 7-cycle receive path and the transmit pipeline, so about
+145 cycles remain for the PHYs and the partner's Ack delay.
+
+Credits and queues
+~~~~~~~~~~~~~~~~~~
+
+The data queue holds 4 x 128 x 64 bits, 4 KB, or 256 units of 16 bytes, which
+are the 96 + 32 + 128 data credits. The header queues hold 64 entries each,
+one per header credit.
+
+Staging pool
+~~~~~~~~~~~~
+
+Back-to-back minimum TLPs arrive at 1.6 per cycle, and a header queue takes
+one per cycle. A burst of the 64 TLPs that one class's credits allow arrives
+in 40 cycles, during which the queue takes 40, so the pool must hold
+64 x (1 - 1 / 1.6) = 64 x 0.375 = 24 headers. While two classes have staged
+headers, two queues are written each cycle, which is more than the arrival
+rate, so the pool grows only while a single class has staged headers, and 24
+is the most that class can stage. When the queue of that class already holds
+entries, the partner has fewer credits, and the burst is shorter. The pool is
+common to the classes because only one class at a time can fill it.
+
+Pipeline depths
+~~~~~~~~~~~~~~~
+
+The depths below are planned and will be confirmed from the RTL.
+
+=====================================  ==========================
+Stage                                  Planned cycles
+=====================================  ==========================
+transmit ingress and queue write        2 fclk
+transmit queue pointer crossing        2 to 3 lclk
+queue read and output register         2 lclk
+decode                                 1 lclk
+credit gate                            1 lclk
+sequence number and LCRC               3 lclk
+packer                                 1 lclk
+wire stage and lane output registers   2 lclk
+lane input and destripe                2 lclk
+deframer and receive LCRC              4 lclk
+sequence check and commit              1 lclk
+staging and header queue write         1 to 2 lclk
+receive pointer crossing               2 to 3 fclk
+egress read and alignment              3 fclk
+=====================================  ==========================
+
+Ack and UpdateFC turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An Ack or UpdateFC must reach the credit gate within 7 lclk cycles of its
+last symbol at the pins, because the partner sizes its buffers on that
+turnaround.
+
+=====  =========================================================================================
+Cycle  Where the DLLP is
+=====  =========================================================================================
+0      last symbol at the ``pipe_rx`` pins
+1      lane input registers
+2      destriped block register
+3      DLLP located and its CRC checked, and the sequence map addressed from its sequence field in parallel
+4      decoded: the new credit limit registered, or the sequence map entry registered (dropped if the CRC failed)
+5      available credit updated, or replay space freed up to the entry's end
+6      the gate decides with it
+=====  =========================================================================================
+
+Timing budget
+~~~~~~~~~~~~~
+
+At 1 ns, 30 ps of uncertainty and 5% derate leave about 920 ps per lclk
+cycle for logic, wire and setup. A macro's clock-to-output delay is 218 ps in
+its typical-only view, which is taken as 240 ps with 10% added, so every
+macro output is registered beside its macro. The wires between the lane
+registers and the framer or deframer run up to 300 um and get a cycle of their
+own. The credit gate's inputs are all registered, and the LCRC takes three
+stages.
+
+The ports leave 620 ps after the 350 ps input delay on the ``pipe_`` ports and
+433 ps after the 375 ps on the ``fab_`` ports, so both sides are registered at
+their pins.
+
+Area
+~~~~
+
+The standard cells come to about 9,000 um2 before scan and 10,000 um2 after.
+
+==================  =====  ===============  ==========
+Macro               Count  Size (um)        Area (um2)
+==================  =====  ===============  ==========
+fakeregfile_64x64   10     8.36 x 28.0      2,341
+fakeregfile_128x64  6      8.36 x 33.6      1,685
+fakeram_256x64      8      16.72 x 42.0     5,618
+total               24                      about 9,645
+==================  =====  ===============  ==========
+
+At a starting utilization of 52% of the core (cells, taps and macros), the
+core is (10,000 + 9,645) / 0.52, or about 38,000 um2. With the length 4.5
+times the height, the core is about 92 um high and 414 um long. These figures
+are estimates until the first synthesis, which fixes the height. RTL freeze
+then sets the length.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The IR drop limit is 3% of 0.7 V, or 21 mV per rail. At full rate the macros
+draw 70 mW (8 at 4 mW, 6 at 3 mW and 10 at 2 mW), and with the logic the block
+should draw about 150 mW, about 210 mA per rail. The supplies therefore use a
+mesh on M8 and M9 above the signal layers, M5 straps over the macros' M4
+supply pins, and supply pins on M9. The macro figures rest on their
+typical-only views, so the power is an estimate until the activity of the
+workload run is applied to the routed design.
+
+Floorplan
+---------
+
+::
+
+   north   fab_rx_* pins ............ fclk   fab_tx_* pins
+   +------------------------------------------------------------------------+
+   |T| receive queues  | fclk   | transmit queue | replay banks 0 to 7      |
+   |E| (5 columns)     | logic  | and seq map    | (one tier, 42 um)        |
+   |S|                 |        | (3 columns)    |                          |
+   |T|  receive store, deframer, LCRC check | framer, LCRC, credit, replay |
+   | |  lane registers along the south edge, lane 0 west to lane 7 east    |
+   +------------------------------------------------------------------------+
+   south   lane 0  lane 1  lane 2  lane 3  lclk  lane 4  lane 5  lane 6  lane 7
+
+The macros form a row along the north edge. The register files stand in two
+tiers (56 um for the 64x64 and 67 um for the 128x64) and the replay banks in
+one tier of 42 um. Every macro has its pins on its west edge, so macros face
+each other in pairs, one of each pair mirrored, across a common channel of
+about 6 um that holds their registers and hold buffers.
+
+* The receive queues (six header and four data register files) sit under the
+  ``fab_rx_`` pins at the west end, next to the test ports.
+* The fclk logic (ingress and egress) sits between the receive and transmit
+  queues around the fclk pin and its clock controller.
+* The transmit queue and the sequence map sit under the ``fab_tx_`` pins.
+* The replay banks take the east part of the row, in one tier, so that the
+  replay read and realignment stay on the transmit side.
+* Below the macros, the receive datapaths sit under the receive queues and the
+  transmit datapaths under the replay banks.
+* Lane registers run along the south edge in lane order, and the lclk clock
+  controller stands beside the lclk pin between lanes 3 and 4.
+* The west end holds the test ports and the root of the scan_en tree.
+
+Signals use M1 to M7, and supplies the layers above. The macros' clock pins
+are fed from an early branch of their domain's tree, so that they clock
+slightly ahead of the registers, which covers their 50 ps hold requirement.
+At most 35% of the cells are SLVT.
+
+Lanes 0 and 7 land at opposite ends of the strip, while every LCRC bit and
+every framing shifter output draws on the whole 256-bit word. These trees
+span the length of the block, which is why the lane registers get a wire
+cycle of their own.
+
+Test
+----
+
+Every register is a scan flip-flop except the clock controllers' control
+registers and the first stage of each synchronizer. The control registers
+make the clock that shifts and captures, so shifting them would change the
+clock in use. The first stage of a synchronizer can capture a metastable
+value in capture mode, which no pattern can predict.
+
+There are 16 chains. Each chain stays within one clock domain and is stitched
+by location, so no lockup latch is needed. The chains are divided between the
+lclk and fclk domains in proportion to their registers (planned at 14 and 2),
+to be fixed after the first synthesis. The scan flip-flop (SDFH) has only an
+inverted output, so the chains invert at every stage, and a bit that passes
+an odd number of flip-flops arrives at ``scan_out`` inverted. The clock gates'
+test enable is scan_en.
+
+Verification
+------------
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The self-checking top-level testbench is written from this specification by
+an engineer other than the RTL's author, and checks the block against the
+Python reference model.
+
+==========  ===============================================================================
+Run         What it checks
+==========  ===============================================================================
+workload    sustained back-to-back minimum TLPs, prints ``FIGURE tx_dwords_per_cycle`` and gives the activity for power
+basic       TLPs of every class and size both ways, with Acks and UpdateFCs
+rx_order    ordering at the fabric with class readies held low and released
+rx_burst    a burst of 64 minimum TLPs of one class with the fabric stalled and released
+rx_data     payload streams at the link rate, exact data credit return
+errors      bad LCRC, bad sequence, EDB, framing and DLLP CRC errors, staging overflow, link loss without reset, and the counters
+replay      Nak, replay timer, REPLAY_NUM rollover and ``pipe_retrain_req``
+config      configuration reads and writes during traffic, and credit return
+credits     credit gating, infinite credits, the non-posted park and ``fab_tx_np_ready``
+reset_lclk  lrst_n alone in mid-traffic and an access in the first cycle after it
+reset_fclk  frst_n alone in mid-traffic and an access in the first cycle after it
+reset_both  both resets at the minimum length, from a random start state
+==========  ===============================================================================
+
+The workload figure is the number of framed dwords driven onto the lanes per
+lclk cycle, averaged over 1,000 cycles of back-to-back minimum TLPs with the
+partner acknowledging promptly, ample credit and no DLLP due from the block.
+The target is 8.0. Because of the non-posted reservation, the run uses
+minimum completions, not reads.
+
+Mutants, coverage and other simulations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Mutants of the RTL are run against the testbench from its first passing
+  version, and every surviving mutant leads to a better test.
+* Coverage is collected from RTL freeze.
+* Each clock controller is simulated alone. The simulation shows the exact
+  pulse count, a pulse spacing equal to the functional period and no runt
+  pulse at either mode change.
+* A short four-state simulation shows that no control output is unknown after
+  reset.
+* A scan shift simulation shifts a pattern through every chain of the
+  netlist.
+* A unit test steps every Gray pointer through two wraps and checks that one
+  bit changes at each step.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The Ack, Nak and replay rules are model-checked in Murphi before the RTL of
+the replay and sequence units. One model covers the messages between two link
+ends over a link that drops and corrupts packets, and the other covers the
+replay pipeline cycle by cycle. The models, what they leave out and what
+their writer decided are described with them in this documentation, and each
+counterexample is a testbench case.
+
+Sign-off
+~~~~~~~~
+
+The design is judged at the slow and fast corners in every mode with
+extracted parasitics, together with equivalence, clock-domain crossings,
+electrical rules, the power grid and IR drop, DRC and LVS. No synthesis or
+layout has been run yet, so every area, timing and power figure on this page
+is planned and will be confirmed by the first runs.
