@@ -1,0 +1,430 @@
+// Credit gate and flow control
+module dll_credit
+  import dll_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [1:0]  link_state,
+
+  // gate
+  input  logic [1:0]  gate_req_valid,
+  input  logic [3:0]  gate_req_class,
+  input  logic [9:0]  gate_req_data,
+  input  logic [17:0] gate_req_bytes,
+  output logic [1:0]  gate_grant,
+  input  logic [14:0] replay_free_ptr,
+  input  logic [11:0] replay_acked_seq,
+  input  logic        replay_active,
+  output logic [11:0] granted_seq,
+
+  // partner's flow control
+  input  logic [2:0]  fc_rx_valid,
+  input  logic [5:0]  fc_rx_type,
+  input  logic [23:0] fc_rx_hdr,
+  input  logic [35:0] fc_rx_data,
+
+  // own receive buffers
+  input  logic [23:0] rx_hdr_freed,
+  input  logic [35:0] rx_data_freed,
+  input  logic        cfg_credit_return,
+  input  logic        cfg_credit_data,
+
+  // flow control DLLP requests
+  output logic        fc_request,
+  output logic [1:0]  fc_type,
+  output logic [1:0]  fc_class,
+  output logic [7:0]  fc_hdr,
+  output logic [11:0] fc_data,
+  input  logic        fc_taken,
+  output logic        fc_init_done
+);
+
+  function automatic logic [11:0] advertised_data(input int index);
+    case (index)
+      0: return 12'(P_DATA_CREDITS);
+      1: return 12'(NP_DATA_CREDITS);
+      default: return 12'(CPL_DATA_CREDITS);
+    endcase
+  endfunction
+
+  logic inactive;
+
+  assign inactive = link_state == LINK_INACTIVE;
+
+  // partner's limits and the deltas they bring
+  logic [7:0] limit_hdr [3];
+  logic [11:0] limit_data [3];
+  logic [2:0] limit_known;
+  logic [2:0] infinite_hdr;
+  logic [2:0] infinite_data;
+  logic [7:0] delta_hdr [3];
+  logic [11:0] delta_data [3];
+  logic init2_seen;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 3; index++) begin
+      logic [1:0] kind;
+      logic [7:0] new_hdr;
+      logic [11:0] new_data;
+      kind = fc_rx_type[2*index +: 2];
+      new_hdr = fc_rx_hdr[8*index +: 8];
+      new_data = fc_rx_data[12*index +: 12];
+      if (rst || inactive) begin
+        limit_hdr[index] <= '0;
+        limit_data[index] <= '0;
+        limit_known[index] <= 1'b0;
+        infinite_hdr[index] <= 1'b0;
+        infinite_data[index] <= 1'b0;
+        delta_hdr[index] <= '0;
+        delta_data[index] <= '0;
+      end else if (fc_rx_valid[index] && kind != FC_UPDATE && !limit_known[index]
+                   && link_state == LINK_INIT) begin
+        limit_hdr[index] <= new_hdr;
+        limit_data[index] <= new_data;
+        limit_known[index] <= 1'b1;
+        infinite_hdr[index] <= new_hdr == 8'd0;
+        infinite_data[index] <= new_data == 12'd0;
+        delta_hdr[index] <= new_hdr;
+        delta_data[index] <= new_data;
+      end else if (fc_rx_valid[index] && kind == FC_UPDATE && limit_known[index]) begin
+        if (!infinite_hdr[index]) begin
+          limit_hdr[index] <= new_hdr;
+          delta_hdr[index] <= new_hdr - limit_hdr[index];
+        end else begin
+          delta_hdr[index] <= '0;
+        end
+        if (!infinite_data[index]) begin
+          limit_data[index] <= new_data;
+          delta_data[index] <= new_data - limit_data[index];
+        end else begin
+          delta_data[index] <= '0;
+        end
+      end else begin
+        delta_hdr[index] <= '0;
+        delta_data[index] <= '0;
+      end
+    end
+  end
+
+  // the partner's InitFC2 or UpdateFC ends FC_INIT2
+  always_ff @(posedge clk) begin
+    if (rst || inactive) begin
+      init2_seen <= 1'b0;
+    end else begin
+      for (int index = 0; index < 3; index++) begin
+        if (fc_rx_valid[index] && fc_rx_type[2*index +: 2] != FC_INIT1 && link_state == LINK_INIT) begin
+          init2_seen <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // gate state
+  logic [7:0] avail_hdr [3];
+  logic [11:0] avail_data [3];
+  logic [14:0] grant_ptr;
+  logic [11:0] next_seq;
+
+  logic [1:0] class0;
+  logic [1:0] class1;
+  logic [11:0] data0;
+  logic [11:0] data1;
+  logic [14:0] bytes0;
+  logic [14:0] bytes1;
+
+  assign class0 = gate_req_class[1:0];
+  assign class1 = gate_req_class[3:2];
+  assign data0 = 12'(gate_req_data[4:0]);
+  assign data1 = 12'(gate_req_data[9:5]);
+  assign bytes0 = 15'(gate_req_bytes[8:0]);
+  assign bytes1 = 15'(gate_req_bytes[17:9]);
+
+  // credit checks for every class in parallel
+  // A compliant partner never leaves more than 128 headers or 2048 data credits available, and a
+  // request needs fewer than 64 data credits, so the compares need only the low bits and a nonzero test.
+  logic [5:0] data_pair;
+
+  assign data_pair = 6'(data0) + 6'(data1);
+
+  logic [3:0] hdr_one;
+  logic [3:0] hdr_two;
+  logic [3:0] data_first;
+  logic [3:0] data_second;
+  logic [3:0] data_both;
+
+  always_comb begin
+    hdr_one[3] = 1'b0;
+    hdr_two[3] = 1'b0;
+    data_first[3] = 1'b0;
+    data_second[3] = 1'b0;
+    data_both[3] = 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      logic data_large;
+      data_large = avail_data[index][11:6] != 6'd0;
+      hdr_one[index] = infinite_hdr[index] || avail_hdr[index] != 8'd0;
+      hdr_two[index] = infinite_hdr[index] || avail_hdr[index][7:1] != 7'd0;
+      data_first[index] = infinite_data[index] || data_large || avail_data[index][5:0] >= 6'(data0);
+      data_second[index] = infinite_data[index] || data_large || avail_data[index][5:0] >= 6'(data1);
+      data_both[index] = infinite_data[index] || data_large || avail_data[index][5:0] >= data_pair;
+    end
+  end
+
+  // replay space, used bytes never above 16384
+  logic [14:0] space_limit;
+  logic [14:0] space_first;
+  logic [14:0] space_both;
+  logic [11:0] count_first;
+  logic [11:0] count_both;
+
+  assign space_limit = {~replay_free_ptr[14], replay_free_ptr[13:0]};
+  assign space_first = space_limit - grant_ptr - bytes0;
+  assign space_both = space_limit - grant_ptr - bytes0 - bytes1;
+
+  // outstanding TLPs never above 256
+  assign count_first = replay_acked_seq + 12'd256 - next_seq;
+  assign count_both = replay_acked_seq + 12'd255 - next_seq;
+
+  // decide
+  logic open;
+  logic fit_first;
+  logic fit_second;
+  logic same_class;
+
+  assign open = link_state == LINK_ACTIVE && !replay_active;
+  assign same_class = class0 == class1;
+  assign fit_first = hdr_one[class0] && data_first[class0];
+  assign fit_second = same_class ? hdr_two[class1] && data_both[class1]
+                                 : hdr_one[class1] && data_second[class1];
+
+  assign gate_grant[0] = open && gate_req_valid[0] && fit_first && space_first < 15'd16384
+                         && count_first < 12'd2048;
+  assign gate_grant[1] = gate_grant[0] && gate_req_valid[1] && fit_second && space_both < 15'd16384
+                         && count_both < 12'd2048;
+
+  // update counters in the same cycle
+  always_ff @(posedge clk) begin
+    if (rst || inactive) begin
+      grant_ptr <= '0;
+      next_seq <= '0;
+      granted_seq <= 12'hFFF;
+    end else if (gate_grant[1]) begin
+      grant_ptr <= grant_ptr + bytes0 + bytes1;
+      next_seq <= next_seq + 12'd2;
+      granted_seq <= next_seq + 12'd1;
+    end else if (gate_grant[0]) begin
+      grant_ptr <= grant_ptr + bytes0;
+      next_seq <= next_seq + 12'd1;
+      granted_seq <= next_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 3; index++) begin
+      logic take0;
+      logic take1;
+      logic [7:0] hdr_base;
+      logic [11:0] data_base;
+      take0 = gate_grant[0] && class0 == index[1:0];
+      take1 = gate_grant[1] && class1 == index[1:0];
+      hdr_base = avail_hdr[index] + delta_hdr[index];
+      data_base = avail_data[index] + delta_data[index];
+      if (rst || inactive) begin
+        avail_hdr[index] <= '0;
+        avail_data[index] <= '0;
+      end else begin
+        case ({take1, take0})
+          2'b01: begin
+            avail_hdr[index] <= hdr_base - 8'd1;
+            avail_data[index] <= data_base - data0;
+          end
+          2'b10: begin
+            avail_hdr[index] <= hdr_base - 8'd1;
+            avail_data[index] <= data_base - data1;
+          end
+          2'b11: begin
+            avail_hdr[index] <= hdr_base - 8'd2;
+            avail_data[index] <= data_base - data0 - data1;
+          end
+          default: begin
+            avail_hdr[index] <= hdr_base;
+            avail_data[index] <= data_base;
+          end
+        endcase
+      end
+    end
+  end
+
+  // own credits allocated, counted from the link's start
+  logic [7:0] freed_hdr_base [3];
+  logic [11:0] freed_data_base [3];
+  logic [7:0] config_hdr;
+  logic [11:0] config_data;
+  logic [7:0] alloc_hdr [3];
+  logic [11:0] alloc_data [3];
+  logic [7:0] sent_hdr [3];
+  logic [11:0] sent_data [3];
+  logic [3:0] changed;
+
+  always_ff @(posedge clk) begin
+    if (rst || inactive) begin
+      config_hdr <= '0;
+      config_data <= '0;
+    end else if (cfg_credit_return) begin
+      config_hdr <= config_hdr + 8'd1;
+      config_data <= config_data + 12'(cfg_credit_data);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 3; index++) begin
+      logic [7:0] extra_hdr;
+      logic [11:0] extra_data;
+      extra_hdr = index == 0 ? config_hdr : 8'd0;
+      extra_data = index == 0 ? config_data : 12'd0;
+      if (rst || inactive) begin
+        freed_hdr_base[index] <= rx_hdr_freed[8*index +: 8];
+        freed_data_base[index] <= rx_data_freed[12*index +: 12];
+        alloc_hdr[index] <= 8'(HDR_CREDITS);
+        alloc_data[index] <= advertised_data(index);
+      end else begin
+        alloc_hdr[index] <= 8'(HDR_CREDITS) + rx_hdr_freed[8*index +: 8] - freed_hdr_base[index] + extra_hdr;
+        alloc_data[index] <= advertised_data(index) + rx_data_freed[12*index +: 12] - freed_data_base[index]
+                             + extra_data;
+      end
+    end
+  end
+
+  always_comb begin
+    changed[3] = 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      changed[index] = alloc_hdr[index] != sent_hdr[index] || alloc_data[index] != sent_data[index];
+    end
+  end
+
+  // InitFC1, InitFC2, then UpdateFC on change
+  typedef enum logic [1:0] {
+    FC_IDLE,
+    FC_SEND_INIT1,
+    FC_SEND_INIT2,
+    FC_RUN
+  } fc_state_t;
+
+  fc_state_t fc_state;
+  logic [1:0] next_class;
+  logic next_found;
+
+  // round robin from the class after the last one sent
+  function automatic logic [1:0] following(input logic [1:0] value);
+    return value == CLASS_CPL ? CLASS_P : value + 2'd1;
+  endfunction
+
+  logic [1:0] class_after;
+  logic [1:0] class_later;
+
+  assign class_after = following(fc_class);
+  assign class_later = following(class_after);
+
+  always_comb begin
+    next_found = 1'b1;
+    if (changed[class_after]) begin
+      next_class = class_after;
+    end else if (changed[class_later]) begin
+      next_class = class_later;
+    end else begin
+      next_class = fc_class;
+      next_found = changed[fc_class];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || inactive) begin
+      fc_state <= FC_IDLE;
+      fc_request <= 1'b0;
+      fc_type <= FC_INIT1;
+      fc_class <= CLASS_P;
+      fc_hdr <= 8'(HDR_CREDITS);
+      fc_data <= advertised_data(0);
+      fc_init_done <= 1'b0;
+      for (int index = 0; index < 3; index++) begin
+        sent_hdr[index] <= 8'(HDR_CREDITS);
+        sent_data[index] <= advertised_data(index);
+      end
+    end else begin
+      case (fc_state)
+        FC_IDLE: begin
+          if (link_state == LINK_INIT) begin
+            fc_state <= FC_SEND_INIT1;
+            fc_request <= 1'b1;
+            fc_type <= FC_INIT1;
+            fc_class <= CLASS_P;
+            fc_hdr <= 8'(HDR_CREDITS);
+            fc_data <= advertised_data(0);
+          end
+        end
+        FC_SEND_INIT1, FC_SEND_INIT2: begin
+          if (fc_taken) begin
+            if (fc_class == CLASS_CPL) begin
+              fc_class <= CLASS_P;
+              fc_data <= advertised_data(0);
+              if (fc_state == FC_SEND_INIT1 && limit_known == 3'b111) begin
+                fc_state <= FC_SEND_INIT2;
+                fc_type <= FC_INIT2;
+              end else if (fc_state == FC_SEND_INIT2 && init2_seen) begin
+                fc_state <= FC_RUN;
+                fc_request <= 1'b0;
+                fc_init_done <= 1'b1;
+              end
+            end else begin
+              fc_class <= fc_class + 2'd1;
+              fc_data <= fc_class == CLASS_P ? advertised_data(1) : advertised_data(2);
+            end
+          end
+        end
+        default: begin
+          if (fc_request) begin
+            if (fc_taken) begin
+              fc_request <= 1'b0;
+              sent_hdr[fc_class] <= fc_hdr;
+              sent_data[fc_class] <= fc_data;
+            end else begin
+              // a waiting UpdateFC carries the latest total
+              case (fc_class)
+                CLASS_P: begin
+                  fc_hdr <= alloc_hdr[0];
+                  fc_data <= alloc_data[0];
+                end
+                CLASS_NP: begin
+                  fc_hdr <= alloc_hdr[1];
+                  fc_data <= alloc_data[1];
+                end
+                default: begin
+                  fc_hdr <= alloc_hdr[2];
+                  fc_data <= alloc_data[2];
+                end
+              endcase
+            end
+          end else if (next_found) begin
+            fc_request <= 1'b1;
+            fc_type <= FC_UPDATE;
+            fc_class <= next_class;
+            case (next_class)
+              CLASS_P: begin
+                fc_hdr <= alloc_hdr[0];
+                fc_data <= alloc_data[0];
+              end
+              CLASS_NP: begin
+                fc_hdr <= alloc_hdr[1];
+                fc_data <= alloc_data[1];
+              end
+              default: begin
+                fc_hdr <= alloc_hdr[2];
+                fc_data <= alloc_data[2];
+              end
+            endcase
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

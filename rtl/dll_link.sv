@@ -1,0 +1,85 @@
+// Link state
+module dll_link
+  import dll_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       pipe_link_up,
+  input  logic       rx_queues_empty,
+  input  logic       fc_init_done,
+  output logic [1:0] link_state,
+  output logic       dl_up,
+  output logic       pipe_link_down_req
+);
+
+  logic link_up;
+  logic seen_low;
+  logic [1:0] next_state;
+
+  // sample the PHY status
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_up <= 1'b0;
+    end else begin
+      link_up <= pipe_link_up;
+    end
+  end
+
+  // remember a low level since reset or link loss
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_low <= 1'b0;
+    end else if (!link_up) begin
+      seen_low <= 1'b1;
+    end else if (link_state != LINK_INACTIVE) begin
+      seen_low <= 1'b0;
+    end
+  end
+
+  // next state
+  always_comb begin
+    next_state = link_state;
+    case (link_state)
+      LINK_INACTIVE: begin
+        if (link_up && seen_low && rx_queues_empty) begin
+          next_state = LINK_INIT;
+        end
+      end
+      LINK_INIT: begin
+        if (!link_up) begin
+          next_state = LINK_INACTIVE;
+        end else if (fc_init_done) begin
+          next_state = LINK_ACTIVE;
+        end
+      end
+      LINK_ACTIVE: begin
+        if (!link_up) begin
+          next_state = LINK_INACTIVE;
+        end
+      end
+      default: begin
+        next_state = LINK_INACTIVE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_state <= LINK_INACTIVE;
+      dl_up <= 1'b0;
+    end else begin
+      link_state <= next_state;
+      dl_up <= next_state == LINK_ACTIVE;
+    end
+  end
+
+  // ask the PHY to drop the link while in reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pipe_link_down_req <= 1'b1;
+    end else begin
+      pipe_link_down_req <= 1'b0;
+    end
+  end
+
+endmodule
