@@ -1,0 +1,170 @@
+// Receive sequence check, Ack and Nak
+module dll_rx_seq #(
+  parameter int MAX_STARTS = 2,
+  parameter int STAGING_ENTRIES = 32,
+  localparam int SLOTS = MAX_STARTS + 1
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic [1:0]             link_state,
+  input  logic [9:0]             cfg_ack_timer,
+
+  input  logic [SLOTS-1:0]       tlp_valid,
+  input  logic [SLOTS-1:0]       tlp_last,
+  input  logic [SLOTS-1:0][11:0] tlp_seq,
+  input  logic [SLOTS-1:0]       tlp_lcrc_ok,
+  input  logic [SLOTS-1:0]       tlp_cfg,
+  input  logic                   tlp_framing,
+
+  input  logic [1:0]             staging_release,
+  input  logic                   cfg_release,
+
+  output logic [SLOTS-1:0]       tlp_accept,
+  output logic                   ack_request,
+  output logic                   nak_request,
+  output logic [11:0]            ack_seq,
+  output logic                   err_lcrc,
+  output logic                   err_seq,
+  output logic                   err_overflow
+);
+
+  import dll_pkg::LINK_INACTIVE;
+
+  logic [11:0] next_rcv_seq;
+  logic [5:0] staging_used;
+  logic cfg_busy;
+  logic nak_scheduled;
+  logic ack_pending;
+  logic [9:0] ack_timer;
+  logic ack_due;
+
+  // decide the fate of every TLP that ends in the block, oldest first
+  logic [SLOTS-1:0] accept;
+  logic [11:0] accepted_count;
+  logic [5:0] staged_count;
+  logic cfg_taken;
+  logic any_bad;
+  logic any_duplicate;
+  logic any_lcrc;
+  logic any_later;
+  logic any_overflow;
+  logic active;
+
+  assign active = link_state != LINK_INACTIVE;
+
+  always_comb begin
+    logic [11:0] expected;
+    logic [11:0] behind;
+    logic room;
+    accept = '0;
+    accepted_count = '0;
+    staged_count = '0;
+    cfg_taken = 1'b0;
+    any_lcrc = 1'b0;
+    any_later = 1'b0;
+    any_overflow = 1'b0;
+    any_duplicate = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      expected = next_rcv_seq + accepted_count;
+      behind = expected - tlp_seq[s];
+      room = tlp_cfg[s] ? (!cfg_busy && !cfg_taken) : (staging_used + staged_count < 6'(STAGING_ENTRIES));
+      if (tlp_valid[s] && tlp_last[s] && active) begin
+        if (!tlp_lcrc_ok[s]) begin
+          any_lcrc = 1'b1;
+        end else if (behind == 12'd0 && room) begin
+          accept[s] = 1'b1;
+          accepted_count = accepted_count + 12'd1;
+          if (tlp_cfg[s]) begin
+            cfg_taken = 1'b1;
+          end else begin
+            staged_count = staged_count + 6'd1;
+          end
+        end else if (behind == 12'd0) begin
+          any_overflow = 1'b1;
+        end else if (behind <= 12'd2048) begin
+          any_duplicate = 1'b1;
+        end else begin
+          any_later = 1'b1;
+        end
+      end
+    end
+    any_bad = any_lcrc | any_later | any_overflow | (tlp_framing & active);
+  end
+
+  // sequence number and staging occupancy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_rcv_seq <= '0;
+      staging_used <= '0;
+      cfg_busy <= 1'b0;
+      tlp_accept <= '0;
+    end else begin
+      next_rcv_seq <= active ? next_rcv_seq + accepted_count : '0;
+      staging_used <= staging_used + staged_count - {4'd0, staging_release};
+      cfg_busy <= (cfg_busy & ~cfg_release) | cfg_taken;
+      tlp_accept <= accept;
+    end
+  end
+
+  // Nak once until a TLP is accepted
+  logic send_nak;
+
+  assign send_nak = any_bad & (~nak_scheduled | (|accept));
+
+  always_ff @(posedge clk) begin
+    if (rst || !active) begin
+      nak_scheduled <= 1'b0;
+    end else if (any_bad) begin
+      nak_scheduled <= 1'b1;
+    end else if (|accept) begin
+      nak_scheduled <= 1'b0;
+    end
+  end
+
+  // coalesce Acks under the configured timer
+  assign ack_due = ack_pending && ack_timer >= cfg_ack_timer;
+
+  always_ff @(posedge clk) begin
+    if (rst || !active) begin
+      ack_pending <= 1'b0;
+      ack_timer <= '0;
+    end else if (send_nak || ack_due) begin
+      ack_pending <= |accept;
+      ack_timer <= '0;
+    end else begin
+      ack_pending <= ack_pending | (|accept) | any_duplicate;
+      ack_timer <= (ack_pending && ack_timer != 10'h3FF) ? ack_timer + 10'd1 : ack_timer;
+    end
+  end
+
+  // duplicates are acknowledged at once because the partner is already replaying
+  logic duplicate_ack;
+
+  always_ff @(posedge clk) begin
+    if (rst || !active) begin
+      duplicate_ack <= 1'b0;
+    end else begin
+      duplicate_ack <= any_duplicate & ~send_nak;
+    end
+  end
+
+  // requests to the DLLP builder
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_request <= 1'b0;
+      nak_request <= 1'b0;
+      ack_seq <= 12'hFFF;
+      err_lcrc <= 1'b0;
+      err_seq <= 1'b0;
+      err_overflow <= 1'b0;
+    end else begin
+      nak_request <= send_nak;
+      ack_request <= ~send_nak & (ack_due | duplicate_ack);
+      ack_seq <= (active ? next_rcv_seq + accepted_count : 12'd0) - 12'd1;
+      err_lcrc <= any_lcrc;
+      err_seq <= any_later;
+      err_overflow <= any_overflow;
+    end
+  end
+
+endmodule

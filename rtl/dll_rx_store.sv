@@ -1,0 +1,488 @@
+// Receive store and header staging
+module dll_rx_store #(
+  parameter int MAX_STARTS = 2,
+  parameter int STAGING_ENTRIES = 32,
+  localparam int SLOTS = MAX_STARTS + 1,
+  localparam int UNITS = 3 * SLOTS
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  input  logic [SLOTS-1:0]        tlp_valid,
+  input  logic [SLOTS-1:0]        tlp_first,
+  input  logic [SLOTS-1:0]        tlp_last,
+  input  logic [SLOTS-1:0][2:0]   tlp_low,
+  input  logic [SLOTS-1:0][2:0]   tlp_high,
+  input  logic [SLOTS-1:0][1:0]   tlp_class,
+  input  logic [SLOTS-1:0]        tlp_cfg,
+  input  logic [SLOTS-1:0][127:0] tlp_hdr,
+  input  logic [SLOTS-1:0][5:0]   tlp_payload_start,
+  input  logic [7:0][31:0]        tlp_data,
+  input  logic                    tlp_abort,
+  input  logic [SLOTS-1:0]        tlp_accept,
+
+  output logic [1:0]              staging_release,
+  output logic                    cfg_release,
+
+  output logic [UNITS-1:0]        unit_valid,
+  output logic [UNITS-1:0][1:0]   unit_region,
+  output logic [UNITS-1:0]        unit_half,
+  output logic [UNITS-1:0][6:0]   unit_address,
+  output logic [UNITS-1:0][127:0] unit_data,
+  output logic [2:0][7:0]         commit_units,
+
+  output logic [2:0]              hdr_write,
+  output logic [2:0][127:0]       hdr_write_data,
+  output logic [2:0][8:0]         hdr_write_stamp,
+  input  logic [2:0][6:0]         hdr_count,
+  input  logic                    queues_empty,
+
+  output logic                    cfg_msg_valid,
+  input  logic                    cfg_msg_ready,
+  output logic [127:0]            cfg_msg_hdr,
+  output logic [31:0]             cfg_msg_data,
+
+  output logic                    rx_queues_empty
+);
+
+  import dll_pkg::CLASS_P;
+  import dll_pkg::CLASS_NP;
+
+  // cut payloads into 4-dword units, three dwords of the previous block lead in
+  logic [2:0][31:0] tail;
+  logic [SLOTS-1:0][2:0] cut_valid;
+  logic [SLOTS-1:0][2:0][127:0] cut_data;
+
+  always_ff @(posedge clk) begin
+    tail <= tlp_data[7:5];
+  end
+
+  always_comb begin
+    logic [15:0][31:0] extended;
+    extended = {160'd0, tlp_data, tail};
+    for (int s = 0; s < SLOTS; s++) begin
+      logic signed [5:0] start;
+      logic signed [5:0] phase;
+      start = $signed(tlp_payload_start[s]);
+      phase = (start[1:0] == 2'd0) ? 6'sd4 : $signed({4'd0, start[1:0]});
+      for (int c = 0; c < 3; c++) begin
+        logic signed [5:0] first_dword;
+        logic signed [5:0] last_dword;
+        logic signed [5:0] low;
+        logic signed [5:0] high;
+        logic [3:0] position;
+        first_dword = phase - 6'sd4 + 6'(4 * c);
+        last_dword = first_dword + 6'sd3;
+        low = $signed({3'd0, tlp_low[s]});
+        high = $signed({3'd0, tlp_high[s]});
+        if (tlp_last[s] && high < last_dword) begin
+          last_dword = high;
+        end
+        cut_valid[s][c] = tlp_valid[s] && first_dword >= start && last_dword >= low
+                          && last_dword <= high && first_dword <= last_dword;
+        position = 4'($unsigned(first_dword + 6'sd3));
+        for (int m = 0; m < 4; m++) begin
+          cut_data[s][c][32*m +: 32] = extended[position[3:0] + 4'(m)];
+        end
+      end
+    end
+  end
+
+  // commit stage registers
+  logic [SLOTS-1:0] held_valid;
+  logic [SLOTS-1:0] held_first;
+  logic [SLOTS-1:0] held_last;
+  logic [SLOTS-1:0][1:0] held_class;
+  logic [SLOTS-1:0] held_cfg;
+  logic [SLOTS-1:0][127:0] held_hdr;
+  logic [SLOTS-1:0][2:0] held_unit_valid;
+  logic [SLOTS-1:0][2:0][127:0] held_unit_data;
+  logic held_abort;
+
+  always_ff @(posedge clk) begin
+    held_first <= tlp_first;
+    held_last <= tlp_last;
+    held_class <= tlp_class;
+    held_cfg <= tlp_cfg;
+    held_hdr <= tlp_hdr;
+    held_unit_data <= cut_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= '0;
+      held_unit_valid <= '0;
+      held_abort <= 1'b0;
+    end else begin
+      held_valid <= tlp_valid;
+      held_unit_valid <= cut_valid;
+      held_abort <= tlp_abort;
+    end
+  end
+
+  // fate of each piece
+  logic [SLOTS-1:0] ends_accepted;
+  logic [SLOTS-1:0] ends_dropped;
+  logic [SLOTS-1:0] stays_open;
+  logic [SLOTS-1:0][2:0] keep_unit;
+  logic open_active;
+  logic [1:0] open_class;
+  logic rollback;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      ends_accepted[s] = held_valid[s] & held_last[s] & tlp_accept[s];
+      ends_dropped[s] = held_valid[s] & held_last[s] & ~tlp_accept[s];
+      stays_open[s] = held_valid[s] & ~held_last[s];
+      for (int c = 0; c < 3; c++) begin
+        keep_unit[s][c] = held_unit_valid[s][c] & held_valid[s] & ~held_cfg[s] & ~ends_dropped[s];
+      end
+    end
+    rollback = open_active & (held_abort | |(held_valid & ~held_first & ends_dropped));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_active <= 1'b0;
+      open_class <= CLASS_P;
+    end else begin
+      open_active <= |stays_open;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (stays_open[s]) open_class <= held_class[s];
+      end
+    end
+  end
+
+  // region unit pointers, speculative and committed
+  function automatic logic [7:0] region_wrap(input logic [1:0] region, input logic [8:0] value);
+    if (region == CLASS_P && value >= 9'd192) return 8'(value - 9'd192);
+    if (region == CLASS_NP) return {2'd0, value[5:0]};
+    return value[7:0];
+  endfunction
+
+  function automatic logic [6:0] half_address(input logic [1:0] region, input logic [6:0] index);
+    case (region)
+      CLASS_P: return (index >= 7'd48) ? index - 7'd48 : index;
+      CLASS_NP: return 7'd48 + {3'd0, index[3:0]};
+      default: return 7'd64 + {1'b0, index[5:0]};
+    endcase
+  endfunction
+
+  logic [2:0][7:0] spec_units;
+  logic [2:0][7:0] spec_next;
+  logic [2:0][7:0] commit_next;
+
+  // rank of every kept unit within its region, counted in parallel
+  logic [UNITS-1:0] lane_keep;
+  logic [UNITS-1:0][1:0] lane_region;
+  logic [UNITS-1:0] lane_open;
+  logic [UNITS-1:0][4:0] lane_rank;
+  logic [3:0][4:0] region_count;
+  logic [3:0][4:0] region_open_count;
+  logic [2:0] commit_region;
+
+  always_comb begin
+    for (int l = 0; l < UNITS; l++) begin
+      lane_keep[l] = keep_unit[l/3][l%3];
+      lane_region[l] = held_class[l/3];
+      lane_open[l] = stays_open[l/3];
+    end
+    for (int l = 0; l < UNITS; l++) begin
+      logic [UNITS-1:0] earlier;
+      for (int m = 0; m < UNITS; m++) begin
+        earlier[m] = m < l && lane_keep[m] && lane_region[m] == lane_region[l];
+      end
+      lane_rank[l] = 5'($countones(earlier));
+    end
+    for (int r = 0; r < 4; r++) begin
+      logic [UNITS-1:0] in_region;
+      logic [UNITS-1:0] open_in_region;
+      for (int l = 0; l < UNITS; l++) begin
+        in_region[l] = lane_keep[l] && lane_region[l] == 2'(r);
+        open_in_region[l] = in_region[l] && lane_open[l];
+      end
+      region_count[r] = 5'($countones(in_region));
+      region_open_count[r] = 5'($countones(open_in_region));
+    end
+    for (int r = 0; r < 3; r++) begin
+      commit_region[r] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (ends_accepted[s] && !held_cfg[s] && held_class[s] == 2'(r)) commit_region[r] = 1'b1;
+      end
+    end
+  end
+
+  // unit addresses and the next pointers
+  always_comb begin
+    logic [3:0][7:0] base;
+    base[3] = '0;
+    for (int r = 0; r < 3; r++) begin
+      base[r] = (rollback && open_class == 2'(r)) ? commit_units[r] : spec_units[r];
+    end
+    for (int l = 0; l < UNITS; l++) begin
+      logic [7:0] position;
+      position = region_wrap(lane_region[l], {1'b0, base[lane_region[l]]} + {4'd0, lane_rank[l]});
+      unit_valid[l] = lane_keep[l];
+      unit_region[l] = lane_region[l];
+      unit_half[l] = position[0];
+      unit_address[l] = half_address(lane_region[l], position[7:1]);
+      unit_data[l] = held_unit_data[l/3][l%3];
+    end
+    for (int r = 0; r < 3; r++) begin
+      spec_next[r] = region_wrap(2'(r), {1'b0, base[r]} + {4'd0, region_count[r]});
+      if (commit_region[r]) begin
+        commit_next[r] = region_wrap(2'(r), {1'b0, base[r]} + {4'd0, region_count[r] - region_open_count[r]});
+      end else begin
+        commit_next[r] = commit_units[r];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spec_units <= '0;
+      commit_units <= '0;
+    end else begin
+      spec_units <= spec_next;
+      commit_units <= commit_next;
+    end
+  end
+
+  // posted count for the ordering stamps
+  logic [8:0] posted_count;
+  logic [SLOTS-1:0][8:0] slot_stamp;
+  logic [8:0] posted_next;
+
+  always_comb begin
+    logic [8:0] running;
+    running = posted_count;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_stamp[s] = running;
+      if (ends_accepted[s] && !held_cfg[s] && held_class[s] == CLASS_P) running = running + 9'd1;
+    end
+    posted_next = running;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      posted_count <= '0;
+    end else begin
+      posted_count <= posted_next;
+    end
+  end
+
+  // allocate staging entries to accepted headers
+  logic [STAGING_ENTRIES-1:0] entry_busy;
+  logic [STAGING_ENTRIES-1:0] entry_load;
+  logic [STAGING_ENTRIES-1:0] entry_free;
+  logic [STAGING_ENTRIES-1:0][$clog2(SLOTS)-1:0] entry_source;
+  logic [SLOTS-1:0][4:0] slot_entry;
+  logic [SLOTS-1:0] slot_staged;
+
+  // per-class order of staged entries
+  logic [2:0][31:0][4:0] order_entry;
+  logic [2:0][5:0] order_head;
+  logic [2:0][5:0] order_tail;
+  logic [2:0] order_pop;
+
+  // free entries wait in a list, so that allocation needs no search
+  // The next free entries are held in registers. An entry freed in one cycle can be allocated three
+  // cycles later at the earliest, after the sequence check has seen the release, so the held copies
+  // never miss an entry that is needed.
+  logic [31:0][4:0] free_list;
+  logic [5:0] free_head;
+  logic [5:0] free_tail;
+  logic [2:0] staged_count;
+  logic [SLOTS-1:0][4:0] free_pick;
+
+  always_comb begin
+    staged_count = '0;
+    slot_entry = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_staged[s] = ends_accepted[s] & ~held_cfg[s];
+      if (slot_staged[s]) begin
+        slot_entry[s] = free_pick[staged_count];
+        staged_count = staged_count + 3'd1;
+      end
+    end
+    entry_load = '0;
+    entry_source = '0;
+    for (int e = 0; e < STAGING_ENTRIES; e++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_staged[s] && slot_entry[s] == 5'(e)) begin
+          entry_load[e] = 1'b1;
+          entry_source[e] = $clog2(SLOTS)'(s);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < 32; e++) free_list[e] <= 5'(e);
+      free_head <= '0;
+      free_tail <= 6'(STAGING_ENTRIES);
+      for (int k = 0; k < SLOTS; k++) free_pick[k] <= 5'(k);
+    end else begin
+      logic [5:0] position;
+      for (int k = 0; k < SLOTS; k++) begin
+        free_pick[k] <= free_list[free_head[4:0] + 5'(staged_count) + 5'(k)];
+      end
+      position = free_tail;
+      for (int r = 0; r < 3; r++) begin
+        if (order_pop[r]) begin
+          free_list[position[4:0]] <= order_entry[r][order_head[r][4:0]];
+          position = position + 6'd1;
+        end
+      end
+      free_tail <= position;
+      free_head <= free_head + 6'(staged_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_busy <= '0;
+    end else begin
+      entry_busy <= (entry_busy & ~entry_free) | entry_load;
+    end
+  end
+
+  // staging entries load through their own clock gates
+  logic [STAGING_ENTRIES-1:0][127:0] entry_hdr;
+  logic [STAGING_ENTRIES-1:0][8:0] entry_stamp;
+
+  for (genvar e = 0; e < STAGING_ENTRIES; e++) begin : g_entry
+    logic gated_clk;
+
+    dll_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[e]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [127:0] hdr;
+    logic [8:0] stamp;
+
+    always_ff @(posedge gated_clk) begin
+      hdr <= held_hdr[entry_source[e]];
+      stamp <= slot_stamp[entry_source[e]];
+    end
+
+    assign entry_hdr[e] = hdr;
+    assign entry_stamp[e] = stamp;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      logic [4:0] position;
+      position = order_tail[r][4:0];
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_staged[s] && held_class[s] == 2'(r)) begin
+          order_entry[r][position] <= slot_entry[s];
+          position = position + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_head <= '0;
+      order_tail <= '0;
+    end else begin
+      for (int r = 0; r < 3; r++) begin
+        logic [5:0] pushes;
+        pushes = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slot_staged[s] && held_class[s] == 2'(r)) pushes = pushes + 6'd1;
+        end
+        order_tail[r] <= order_tail[r] + pushes;
+        order_head[r] <= order_head[r] + {5'd0, order_pop[r]};
+      end
+    end
+  end
+
+  // move one header per class into its queue
+  always_comb begin
+    entry_free = '0;
+    for (int r = 0; r < 3; r++) begin
+      order_pop[r] = order_head[r] != order_tail[r]
+                     && ({1'b0, hdr_count[r]} + {7'd0, hdr_write[r]}) < 8'd64;
+      if (order_pop[r]) entry_free[order_entry[r][order_head[r][4:0]]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      hdr_write_data[r] <= entry_hdr[order_entry[r][order_head[r][4:0]]];
+      hdr_write_stamp[r] <= entry_stamp[order_entry[r][order_head[r][4:0]]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hdr_write <= '0;
+      staging_release <= '0;
+    end else begin
+      hdr_write <= order_pop;
+      staging_release <= 2'(order_pop[0]) + 2'(order_pop[1]) + 2'(order_pop[2]);
+    end
+  end
+
+  // configuration message buffer
+  logic cfg_load;
+  logic [127:0] cfg_hdr_next;
+  logic [31:0] cfg_data_next;
+
+  always_comb begin
+    cfg_load = 1'b0;
+    cfg_hdr_next = held_hdr[0];
+    cfg_data_next = held_unit_data[0][0][31:0];
+    for (int s = 0; s < SLOTS; s++) begin
+      if (ends_accepted[s] && held_cfg[s]) begin
+        cfg_load = 1'b1;
+        cfg_hdr_next = held_hdr[s];
+        for (int c = 2; c >= 0; c--) begin
+          if (held_unit_valid[s][c]) cfg_data_next = held_unit_data[s][c][31:0];
+        end
+      end
+    end
+  end
+
+  logic cfg_gated_clk;
+
+  dll_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (cfg_load),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_gated_clk)
+  );
+
+  always_ff @(posedge cfg_gated_clk) begin
+    cfg_msg_hdr <= cfg_hdr_next;
+    cfg_msg_data <= cfg_data_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_msg_valid <= 1'b0;
+    end else begin
+      cfg_msg_valid <= (cfg_msg_valid & ~cfg_msg_ready) | cfg_load;
+    end
+  end
+
+  assign cfg_release = cfg_msg_valid & cfg_msg_ready;
+
+  // every receive queue empty for the link state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_queues_empty <= 1'b1;
+    end else begin
+      rx_queues_empty <= queues_empty && entry_busy == '0 && hdr_write == '0 && !open_active;
+    end
+  end
+
+endmodule
