@@ -161,7 +161,22 @@ module dll_tx_framer #(
   always_ff @(posedge clk) begin
     if (read_arrives) begin
       prefetch_data[prefetch_tail] <= queue_data;
-      prefetch_piece[prefetch_tail] <= arriving_piece;
+    end
+  end
+
+  // The piece fields move toward entry 0, so that the head's fields come
+  // straight from a register and not through the head pointer's decoder.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < PREFETCH; entry++) begin
+      if (prefetch_pop) begin
+        if (read_arrives && 3'(entry + 1) == prefetch_count) begin
+          prefetch_piece[entry] <= arriving_piece;
+        end else if (entry + 1 < PREFETCH) begin
+          prefetch_piece[entry] <= prefetch_piece[entry + 1];
+        end
+      end else if (read_arrives && 3'(entry) == prefetch_count) begin
+        prefetch_piece[entry] <= arriving_piece;
+      end
     end
   end
 
@@ -201,7 +216,6 @@ module dll_tx_framer #(
   logic [11:0]  next_seq;
 
   logic         park_occupied;
-  logic         park_occupied_next;
   logic         park_head_valid;
   logic [1:0]   park_read_beat;
   logic [255:0] park_read_data;
@@ -211,51 +225,19 @@ module dll_tx_framer #(
   logic [4:0]   park_read_credits;
   logic [8:0]   park_read_bytes;
   logic         park_write;
-  logic         park_write_first;
-  logic         park_write_last;
-  logic [2:0]   park_write_low;
-  logic [2:0]   park_write_high;
-  logic [4:0]   park_write_credits;
-  logic [8:0]   park_write_bytes;
   logic         park_pop;
 
   logic         current_valid;
   logic         current_queue;
   logic [255:0] current_data;
   piece_t       current_piece [2];
-  logic [1:0]   granted;
   logic [1:0]   np;
-  logic         first_ftx;
-  logic         first_park;
-  logic         first_done;
-  logic         second_allowed;
-  logic         second_ftx;
-  logic         second_park;
-  logic         withdraw;
-  logic         issue;
-  logic         current_empty;
-  logic         load_queue;
-  logic         side_continue;
-  logic         side_start;
+  logic         park_open;
+  logic [2:0]   park_complete;
   logic         start_config;
-  logic         stream_open_next;
-  logic         parking_open_next;
-  logic [1:0]   park_beat_next;
-  logic [3:0]   reserved_next;
-  logic         room_next;
-  logic [6:0]   loaded_count_next;
   logic         packer_pop;
-
-  logic         next_valid;
-  logic [255:0] next_data;
-  piece_t       next_piece [2];
-  logic         side_valid_next;
-  logic         side_config_next;
-  logic [255:0] side_data_next;
-  piece_t       side_piece_next;
-  logic [1:0]   queue_requested;
-  logic         side_requested;
-  logic [1:0]   next_requested;
+  logic         popped;
+  logic         prefetch_valid;
 
   // present the side item first while one is under way
   always_comb begin
@@ -276,185 +258,374 @@ module dll_tx_framer #(
     end
   end
 
-  // map requests onto pieces in order
-  assign granted[0] = requested[0] && gate_grant[0];
-  assign granted[1] = requested[1] && (requested[0] ? gate_grant[1] : gate_grant[0]);
+  assign start_config = cfg_reply_valid && !config_hold;
+  assign prefetch_valid = prefetch_count != 3'd0;
 
-  // settle the first piece
+  typedef struct packed {
+    logic        first_ftx;
+    logic        first_park;
+    logic        second_park;
+    logic        withdraw;
+    logic        issue;
+    logic        load_queue;
+    logic        park_pop;
+    logic        stream_open;
+    logic        parking_open;
+    logic [1:0]  park_beat;
+    logic [3:0]  reserved;
+    logic        room;
+    logic [6:0]  loaded_count;
+    logic        item_valid;
+    logic [1:0]  item_pending;
+    logic        side_valid;
+    logic        side_config;
+    logic        side_start;
+    logic        side_pending;
+    logic        load_park_beat;
+    logic [1:0]  requested;
+    logic [1:0]  np_release;
+    logic [3:0]  req_class;
+    logic [9:0]  req_data;
+    logic [17:0] req_bytes;
+    logic [1:0]  seg_valid;
+    logic [1:0]  seg_first;
+    logic [1:0]  seg_last;
+    logic [5:0]  seg_low;
+    logic [5:0]  seg_high;
+    logic [11:0] seg_seq;
+    logic [1:0]  starts;
+  } step_t;
+
+  logic [11:0] seq_plus_one;
+  logic [11:0] seq_plus_two;
+
+  // sums ahead of the issue decision
+  assign seq_plus_one = next_seq + 12'd1;
+  assign seq_plus_two = next_seq + 12'd2;
+
+  (* keep *) step_t step [3];
+  step_t chosen;
+
+  logic       room_after_issue;
+  logic       room_after_idle;
+  logic [1:0] streaming_loaded;
+  logic [1:0] streaming_held;
+
+  // Packer room after this cycle, with and without an issue.
+  assign room_after_issue = reserved + 4'd1 - 4'(popped) < 4'(PACKER_BEATS);
+  assign room_after_idle = reserved - 4'(popped) < 4'(PACKER_BEATS);
+
+  // A TLP that spans beats is requested only when its next beats will
+  // reach the prefetch buffer one per cycle, because the framed stream
+  // must not pause inside a TLP. Both outcomes of the load are checked
+  // ahead: the prefetch head's pieces if the item is loaded, or the held
+  // item's pieces.
   always_comb begin
-    first_ftx = 1'b0;
-    first_park = 1'b0;
-    if (current_valid && current_piece[0].pending) begin
-      if (!current_piece[0].first) begin
-        first_park = current_queue && parking_open;
-        first_ftx = !first_park && room;
-      end else begin
-        first_ftx = granted[0];
-        first_park = current_queue && np[0] && !granted[0] && (requested[0] || park_occupied);
-      end
-    end
-  end
-
-  assign first_done = first_ftx || first_park;
-  assign second_allowed = current_valid && current_piece[1].pending
-                       && (!current_piece[0].pending || first_done);
-
-  // settle the second piece, one park write per cycle
-  assign second_ftx = second_allowed && granted[1];
-  assign second_park = second_allowed && !first_park && current_queue && np[1] && !granted[1]
-                    && (requested[1] || park_occupied);
-
-  // return a refused side item to its source
-  assign withdraw = side_valid && side_piece.pending && side_piece.first && requested[0] && !granted[0];
-
-  assign issue = first_ftx || second_ftx;
-  assign current_empty = !current_valid || withdraw
-                      || ((!current_piece[0].pending || first_done)
-                          && (!current_piece[1].pending || second_ftx || second_park));
-
-  // write queue pieces into the park
-  assign park_write = first_park || second_park;
-  assign park_write_first = first_park ? item_piece[0].first : 1'b1;
-  assign park_write_last = first_park ? item_piece[0].last : item_piece[1].last;
-  assign park_write_low = first_park ? item_piece[0].low : item_piece[1].low;
-  assign park_write_high = first_park ? item_piece[0].high : item_piece[1].high;
-  assign park_write_credits = first_park ? item_piece[0].credits : item_piece[1].credits;
-  assign park_write_bytes = first_park ? item_piece[0].bytes : item_piece[1].bytes;
-
-  // track open TLPs on the framed stream and in the park
-  always_comb begin
-    stream_open_next = stream_open;
-    if (second_ftx) begin
-      stream_open_next = !current_piece[1].last;
-    end else if (first_ftx) begin
-      stream_open_next = !current_piece[0].last;
-    end
-    parking_open_next = parking_open;
-    if (first_park) begin
-      parking_open_next = !item_piece[0].last;
-    end else if (second_park) begin
-      parking_open_next = !item_piece[1].last;
-    end
-  end
-
-  // step through the parked beats
-  always_comb begin
-    park_beat_next = park_beat;
-    park_pop = 1'b0;
-    if (side_valid && !side_config && first_ftx) begin
-      if (side_piece.last) begin
-        park_beat_next = 2'd0;
-        park_pop = 1'b1;
-      end else begin
-        park_beat_next = park_beat + 2'd1;
-      end
-    end
-  end
-
-  // load the queue item, frozen while a side item is under way
-  assign load_queue = (!item_valid || (!side_valid && current_empty)) && prefetch_count != 3'd0;
-  assign prefetch_pop = load_queue;
-  assign loaded_count_next = loaded_count + 7'(load_queue);
-
-  always_comb begin
-    next_valid = item_valid;
-    next_data = item_data;
-    next_piece = item_piece;
-    if (load_queue) begin
-      next_valid = 1'b1;
-      next_data = prefetch_data[prefetch_head];
-      next_piece = prefetch_piece[prefetch_head];
-    end else if (!side_valid) begin
-      next_valid = item_valid && !current_empty;
-      next_piece[0].pending = item_piece[0].pending && !first_done;
-      next_piece[1].pending = item_piece[1].pending && !(second_ftx || second_park);
-    end
-  end
-
-  // count packer space from issue to packer pop
-  assign reserved_next = reserved + 4'(issue) - 4'(packer_pop);
-  assign room_next = reserved_next < 4'(PACKER_BEATS);
-
-  // Queue requests follow piece order. A TLP that spans beats is requested
-  // only when its next beats will reach the prefetch buffer one per cycle,
-  // because the framed stream must not pause inside a TLP.
-  always_comb begin
-    logic [1:0] eligible;
     logic [6:0] behind;
     logic [2:0] ready_now;
     logic [2:0] ready_soon;
     logic [2:0] ready_later;
-    behind = queue_written - loaded_count_next;
-    ready_now = prefetch_count + 3'(read_arrives) - 3'(load_queue);
-    ready_soon = ready_now + 3'(read_delayed);
-    ready_later = ready_soon + 3'(queue_read);
-    for (int piece = 0; piece < 2; piece++) begin
-      logic [3:0] more;
-      logic       streaming;
-      more = next_piece[piece].more;
-      streaming = 7'(more) <= behind
-               && (more == 4'd0 || ready_now != 3'd0)
-               && (more < 4'd2 || ready_soon >= 3'd2)
-               && (more < 4'd3 || ready_later >= 3'd3);
-      eligible[piece] = next_valid && next_piece[piece].pending && next_piece[piece].first
-                     && room_next && link_active && streaming
-                     && !(next_piece[piece].tlp_class == CLASS_NP && park_occupied_next);
+    for (int loaded = 0; loaded < 2; loaded++) begin
+      behind = queue_written - loaded_count - 7'(loaded);
+      ready_now = prefetch_count + 3'(read_arrives) - 3'(loaded);
+      ready_soon = ready_now + 3'(read_delayed);
+      ready_later = ready_soon + 3'(queue_read);
+      for (int piece = 0; piece < 2; piece++) begin
+        logic [3:0] more;
+        logic       streaming;
+        more = loaded == 1 ? prefetch_piece[0][piece].more : item_piece[piece].more;
+        streaming = 7'(more) <= behind
+                 && (more == 4'd0 || ready_now != 3'd0)
+                 && (more < 4'd2 || ready_soon >= 3'd2)
+                 && (more < 4'd3 || ready_later >= 3'd3);
+        if (loaded == 1) begin
+          streaming_loaded[piece] = streaming;
+        end else begin
+          streaming_held[piece] = streaming;
+        end
+      end
     end
-    queue_requested[0] = eligible[0];
-    queue_requested[1] = eligible[1] && (!next_piece[0].pending || !next_piece[0].first || eligible[0]
-                                         || (next_piece[0].tlp_class == CLASS_NP && park_occupied_next));
   end
 
-  // Side items (the configuration reply, then parked TLPs) start at a TLP
-  // boundary. They wait for a few cycles after a refusal unless the queue
-  // item has nothing to request, so that posted traffic keeps moving.
-  assign side_continue = side_valid && !side_config && first_ftx && !side_piece.last;
-  assign start_config = cfg_reply_valid && !config_hold;
-  assign side_start = !side_valid && !stream_open_next && (start_config || park_head_valid)
-                   && (retry == 4'd0 || queue_requested == 2'b00);
+  // The next state of the stage is worked out for each answer the credit
+  // gate can give (nothing, the first request, both) from registers alone.
+  // gate_grant arrives late in the cycle and only selects one of them.
+  for (genvar grant_case = 0; grant_case < 3; grant_case++) begin : g_step
+    localparam logic [1:0] GRANT = 2'((1 << grant_case) - 1);
 
-  // Side data is chosen from registers alone. Without a side item the
-  // candidate is loaded in every cycle, and only side_valid depends on the
-  // decision to start.
+    logic [1:0] granted;
+    logic       first_ftx;
+    logic       first_park;
+    logic       first_done;
+    logic       second_allowed;
+    logic       second_ftx;
+    logic       second_park;
+    logic       withdraw;
+    logic       issue;
+    logic       current_empty;
+    logic       write_park;
+    logic       write_park_last;
+    logic       pop_park;
+    logic       park_occupied_next;
+    logic       stream_open_next;
+    logic       parking_open_next;
+    logic [1:0] park_beat_next;
+    logic       load_queue;
+    logic [6:0] loaded_count_next;
+    logic       next_valid;
+    piece_t     next_piece [2];
+    logic [3:0] reserved_next;
+    logic       room_next;
+    logic [1:0] queue_requested;
+    logic       side_continue;
+    logic       side_start;
+    logic       side_valid_next;
+    logic       side_config_next;
+    logic       load_park_beat;
+    logic       load_config_reply;
+    logic       side_pending_next;
+    logic       side_first_next;
+    logic [1:0] side_class_next;
+    logic [4:0] side_credits_next;
+    logic [8:0] side_bytes_next;
+    logic       side_requested;
+    logic [1:0] next_requested;
+    logic [3:0] req_class;
+    logic [9:0] req_data;
+    logic [17:0] req_bytes;
+    logic        lower;
+
+    // map requests onto pieces in order
+    assign granted[0] = requested[0] && GRANT[0];
+    assign granted[1] = requested[1] && (requested[0] ? GRANT[1] : GRANT[0]);
+
+    // settle the first piece
+    always_comb begin
+      first_ftx = 1'b0;
+      first_park = 1'b0;
+      if (current_valid && current_piece[0].pending) begin
+        if (!current_piece[0].first) begin
+          first_park = current_queue && parking_open;
+          first_ftx = !first_park && room;
+        end else begin
+          first_ftx = granted[0];
+          first_park = current_queue && np[0] && !granted[0] && (requested[0] || park_occupied);
+        end
+      end
+    end
+
+    assign first_done = first_ftx || first_park;
+    assign second_allowed = current_valid && current_piece[1].pending
+                         && (!current_piece[0].pending || first_done);
+
+    // settle the second piece, one park write per cycle
+    assign second_ftx = second_allowed && granted[1];
+    assign second_park = second_allowed && !first_park && current_queue && np[1] && !granted[1]
+                      && (requested[1] || park_occupied);
+
+    // return a refused side item to its source
+    assign withdraw = side_valid && side_piece.pending && side_piece.first && requested[0] && !granted[0];
+
+    assign issue = first_ftx || second_ftx;
+    assign lower = !first_ftx;
+    assign current_empty = !current_valid || withdraw
+                        || ((!current_piece[0].pending || first_done)
+                            && (!current_piece[1].pending || second_ftx || second_park));
+
+    // park occupancy after this cycle's write and pop
+    assign write_park = first_park || second_park;
+    assign write_park_last = first_park ? item_piece[0].last : item_piece[1].last;
+
+    always_comb begin
+      logic       open_next;
+      logic [2:0] complete_next;
+      open_next = write_park ? !write_park_last : park_open;
+      complete_next = park_complete + 3'(write_park && write_park_last) - 3'(pop_park);
+      park_occupied_next = open_next || complete_next != 3'd0;
+    end
+
+    // track open TLPs on the framed stream and in the park
+    always_comb begin
+      stream_open_next = stream_open;
+      if (second_ftx) begin
+        stream_open_next = !current_piece[1].last;
+      end else if (first_ftx) begin
+        stream_open_next = !current_piece[0].last;
+      end
+      parking_open_next = parking_open;
+      if (first_park) begin
+        parking_open_next = !item_piece[0].last;
+      end else if (second_park) begin
+        parking_open_next = !item_piece[1].last;
+      end
+    end
+
+    // step through the parked beats
+    always_comb begin
+      park_beat_next = park_beat;
+      pop_park = 1'b0;
+      if (side_valid && !side_config && first_ftx) begin
+        if (side_piece.last) begin
+          park_beat_next = 2'd0;
+          pop_park = 1'b1;
+        end else begin
+          park_beat_next = park_beat + 2'd1;
+        end
+      end
+    end
+
+    // load the queue item, frozen while a side item is under way
+    assign load_queue = (!item_valid || (!side_valid && current_empty)) && prefetch_valid;
+    assign loaded_count_next = loaded_count + 7'(load_queue);
+
+    always_comb begin
+      next_valid = item_valid;
+      next_piece = item_piece;
+      if (load_queue) begin
+        next_valid = 1'b1;
+        next_piece = prefetch_piece[0];
+      end else if (!side_valid) begin
+        next_valid = item_valid && !current_empty;
+        next_piece[0].pending = item_piece[0].pending && !first_done;
+        next_piece[1].pending = item_piece[1].pending && !(second_ftx || second_park);
+      end
+    end
+
+    // count packer space from issue to packer pop
+    assign reserved_next = reserved + 4'(issue) - 4'(popped);
+    assign room_next = issue ? room_after_issue : room_after_idle;
+
+    // Queue requests follow piece order.
+    always_comb begin
+      logic [1:0] eligible;
+      for (int piece = 0; piece < 2; piece++) begin
+        eligible[piece] = next_valid && next_piece[piece].pending && next_piece[piece].first
+                       && room_next && link_active
+                       && (load_queue ? streaming_loaded[piece] : streaming_held[piece])
+                       && !(next_piece[piece].tlp_class == CLASS_NP && park_occupied_next);
+      end
+      queue_requested[0] = eligible[0];
+      queue_requested[1] = eligible[1] && (!next_piece[0].pending || !next_piece[0].first || eligible[0]
+                                           || (next_piece[0].tlp_class == CLASS_NP && park_occupied_next));
+    end
+
+    // Side items (the configuration reply, then parked TLPs) start at a TLP
+    // boundary. They wait for a few cycles after a refusal unless the queue
+    // item requested nothing in this cycle, so that posted traffic keeps
+    // moving. The current requests stand in for the next ones to keep the
+    // start off the request path.
+    assign side_continue = side_valid && !side_config && first_ftx && !side_piece.last;
+    assign side_start = !side_valid && !stream_open_next && (start_config || park_head_valid)
+                     && (retry == 4'd0 || requested == 2'b00);
+
+    // Side data is chosen from registers alone. Without a side item the
+    // candidate is loaded in every cycle, and only side_valid depends on the
+    // decision to start.
+    always_comb begin
+      load_park_beat = side_valid ? side_continue : !start_config;
+      load_config_reply = !side_valid && start_config;
+      side_valid_next = (side_valid && !current_empty) || side_continue || side_start;
+      side_config_next = side_valid ? side_config : start_config;
+      side_pending_next = side_continue || side_start || (side_piece.pending && !first_done);
+      side_first_next = side_piece.first;
+      side_class_next = side_piece.tlp_class;
+      side_credits_next = side_piece.credits;
+      side_bytes_next = side_piece.bytes;
+      if (load_park_beat) begin
+        side_first_next = !side_valid;
+        side_class_next = CLASS_NP;
+        side_credits_next = park_read_credits;
+        side_bytes_next = park_read_bytes;
+      end else if (load_config_reply) begin
+        side_first_next = 1'b1;
+        side_class_next = CLASS_P;
+        side_credits_next = 5'd1;
+        side_bytes_next = 9'd32;
+      end
+      side_requested = side_valid_next && side_pending_next && side_first_next
+                    && room_next && link_active;
+    end
+
+    assign next_requested = side_valid_next ? {1'b0, side_requested} : queue_requested;
+
+    // Request fields for the credit gate. Those of a slot without a request
+    // are free, so the queue piece is chosen without the eligibility terms.
+    always_comb begin
+      logic second_first;
+      second_first = !(next_piece[0].pending && next_piece[0].first)
+                  || (next_piece[0].tlp_class == CLASS_NP && park_occupied_next);
+      for (int slot = 0; slot < 2; slot++) begin
+        if (side_valid_next) begin
+          req_class[2*slot +: 2] = side_class_next;
+          req_data[5*slot +: 5] = side_credits_next;
+          req_bytes[9*slot +: 9] = side_bytes_next;
+        end else if (slot == 0 && !second_first) begin
+          req_class[2*slot +: 2] = next_piece[0].tlp_class;
+          req_data[5*slot +: 5] = next_piece[0].credits;
+          req_bytes[9*slot +: 9] = next_piece[0].bytes;
+        end else begin
+          req_class[2*slot +: 2] = next_piece[1].tlp_class;
+          req_data[5*slot +: 5] = next_piece[1].credits;
+          req_bytes[9*slot +: 9] = next_piece[1].bytes;
+        end
+      end
+    end
+
+    assign step[grant_case] = '{
+      first_ftx: first_ftx,
+      first_park: first_park,
+      second_park: second_park,
+      withdraw: withdraw,
+      issue: issue,
+      load_queue: load_queue,
+      park_pop: pop_park,
+      stream_open: stream_open_next,
+      parking_open: parking_open_next,
+      park_beat: withdraw ? 2'd0 : park_beat_next,
+      reserved: reserved_next,
+      room: room_next,
+      loaded_count: loaded_count_next,
+      item_valid: next_valid,
+      item_pending: {next_piece[1].pending, next_piece[0].pending},
+      side_valid: side_valid_next,
+      side_config: side_config_next,
+      side_start: side_start,
+      side_pending: side_pending_next,
+      load_park_beat: load_park_beat,
+      requested: next_requested,
+      np_release: 2'(granted[0] && np[0]) + 2'(granted[1] && np[1]),
+      req_class: req_class,
+      req_data: req_data,
+      req_bytes: req_bytes,
+      seg_valid: {first_ftx && second_ftx, issue},
+      seg_first: {current_piece[1].first, current_piece[lower].first},
+      seg_last: {current_piece[1].last, current_piece[lower].last},
+      seg_low: {current_piece[1].low, current_piece[lower].low},
+      seg_high: {current_piece[1].high, current_piece[lower].high},
+      seg_seq: current_piece[lower].first ? seq_plus_one : next_seq,
+      starts: 2'(issue && current_piece[lower].first) + 2'(first_ftx && second_ftx && current_piece[1].first)
+    };
+  end
+
+  // select by the grant
   always_comb begin
-    logic load_park_beat;
-    logic load_config_reply;
-    load_park_beat = side_valid ? side_continue : !start_config;
-    load_config_reply = !side_valid && start_config;
-    side_valid_next = (side_valid && !current_empty) || side_continue || side_start;
-    side_config_next = side_valid ? side_config : start_config;
-    side_data_next = side_data;
-    side_piece_next = side_piece;
-    side_piece_next.pending = side_continue || side_start || (side_piece.pending && !first_done);
-    if (load_park_beat) begin
-      side_data_next = park_read_data;
-      side_piece_next.first = !side_valid;
-      side_piece_next.last = park_read_last;
-      side_piece_next.low = park_read_low;
-      side_piece_next.high = park_read_high;
-      side_piece_next.tlp_class = CLASS_NP;
-      side_piece_next.credits = park_read_credits;
-      side_piece_next.bytes = park_read_bytes;
-      side_piece_next.more = 4'd0;
-    end else if (load_config_reply) begin
-      side_data_next = {96'h0, cfg_reply_tlp};
-      side_piece_next.first = 1'b1;
-      side_piece_next.last = 1'b1;
-      side_piece_next.low = 3'd0;
-      side_piece_next.high = 3'd4;
-      side_piece_next.tlp_class = CLASS_P;
-      side_piece_next.credits = 5'd1;
-      side_piece_next.bytes = 9'd32;
-      side_piece_next.more = 4'd0;
+    chosen = step[0];
+    if (gate_grant[1]) begin
+      chosen = step[2];
+    end else if (gate_grant[0]) begin
+      chosen = step[1];
     end
-    side_requested = side_valid_next && side_piece_next.pending && side_piece_next.first
-                  && room_next && link_active;
   end
+
+  assign prefetch_pop = chosen.load_queue;
+
+  // write queue pieces into the park
+  assign park_write = chosen.first_park || chosen.second_park;
+  assign park_pop = chosen.park_pop;
 
   // The park is read from registers alone: the next beat of the TLP under
   // way, or beat 0 of the head entry for a new side turn.
   assign park_read_beat = side_valid ? park_beat + 2'd1 : 2'd0;
-  assign next_requested = side_valid_next ? {1'b0, side_requested} : queue_requested;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -464,6 +635,7 @@ module dll_tx_framer #(
       requested <= '0;
       loaded_count <= '0;
       reserved <= '0;
+      popped <= 1'b0;
       room <= 1'b0;
       parking_open <= 1'b0;
       stream_open <= 1'b0;
@@ -477,45 +649,66 @@ module dll_tx_framer #(
         item_piece[piece].pending <= 1'b0;
       end
     end else begin
-      item_valid <= next_valid;
-      side_valid <= side_valid_next;
-      side_config <= side_config_next;
-      requested <= next_requested;
-      loaded_count <= loaded_count_next;
-      reserved <= reserved_next;
-      room <= room_next;
-      parking_open <= parking_open_next;
-      stream_open <= stream_open_next;
-      park_beat <= withdraw ? 2'd0 : park_beat_next;
-      if (withdraw) begin
+      item_valid <= chosen.item_valid;
+      side_valid <= chosen.side_valid;
+      side_config <= chosen.side_config;
+      requested <= chosen.requested;
+      loaded_count <= chosen.loaded_count;
+      reserved <= chosen.reserved;
+      popped <= packer_pop;
+      room <= chosen.room;
+      parking_open <= chosen.parking_open;
+      stream_open <= chosen.stream_open;
+      park_beat <= chosen.park_beat;
+      if (chosen.withdraw) begin
         retry <= RETRY_CYCLES;
       end else if (retry != 4'd0) begin
         retry <= retry - 4'd1;
       end
-      config_hold <= (side_start && start_config) || (config_hold && !cfg_reply_taken && !withdraw);
-      cfg_reply_taken <= side_valid && side_config && first_ftx;
-      np_release <= 2'(granted[0] && np[0]) + 2'(granted[1] && np[1]);
-      side_piece.pending <= side_piece_next.pending;
+      config_hold <= (chosen.side_start && start_config) || (config_hold && !cfg_reply_taken && !chosen.withdraw);
+      cfg_reply_taken <= side_valid && side_config && chosen.first_ftx;
+      np_release <= chosen.np_release;
+      side_piece.pending <= chosen.side_pending;
       for (int piece = 0; piece < 2; piece++) begin
-        item_piece[piece].pending <= next_piece[piece].pending;
+        item_piece[piece].pending <= chosen.item_pending[piece];
       end
     end
   end
 
+  // queue item and side item contents
   always_ff @(posedge clk) begin
-    item_data <= next_data;
-    side_data <= side_data_next;
-    {side_piece.first, side_piece.last, side_piece.low, side_piece.high, side_piece.tlp_class,
-     side_piece.credits, side_piece.bytes, side_piece.more} <=
-      {side_piece_next.first, side_piece_next.last, side_piece_next.low, side_piece_next.high,
-       side_piece_next.tlp_class, side_piece_next.credits, side_piece_next.bytes, side_piece_next.more};
-    for (int piece = 0; piece < 2; piece++) begin
-      {item_piece[piece].first, item_piece[piece].last, item_piece[piece].low, item_piece[piece].high,
-       item_piece[piece].tlp_class, item_piece[piece].credits, item_piece[piece].bytes,
-       item_piece[piece].more} <=
-        {next_piece[piece].first, next_piece[piece].last, next_piece[piece].low, next_piece[piece].high,
-         next_piece[piece].tlp_class, next_piece[piece].credits, next_piece[piece].bytes,
-         next_piece[piece].more};
+    if (chosen.load_queue) begin
+      item_data <= prefetch_data[prefetch_head];
+      for (int piece = 0; piece < 2; piece++) begin
+        {item_piece[piece].first, item_piece[piece].last, item_piece[piece].low, item_piece[piece].high,
+         item_piece[piece].tlp_class, item_piece[piece].credits, item_piece[piece].bytes,
+         item_piece[piece].more} <=
+          {prefetch_piece[0][piece].first, prefetch_piece[0][piece].last,
+           prefetch_piece[0][piece].low, prefetch_piece[0][piece].high,
+           prefetch_piece[0][piece].tlp_class, prefetch_piece[0][piece].credits,
+           prefetch_piece[0][piece].bytes, prefetch_piece[0][piece].more};
+      end
+    end
+    if (chosen.load_park_beat) begin
+      side_data <= park_read_data;
+      side_piece.first <= !side_valid;
+      side_piece.last <= park_read_last;
+      side_piece.low <= park_read_low;
+      side_piece.high <= park_read_high;
+      side_piece.tlp_class <= CLASS_NP;
+      side_piece.credits <= park_read_credits;
+      side_piece.bytes <= park_read_bytes;
+      side_piece.more <= 4'd0;
+    end else if (!side_valid && start_config) begin
+      side_data <= {96'h0, cfg_reply_tlp};
+      side_piece.first <= 1'b1;
+      side_piece.last <= 1'b1;
+      side_piece.low <= 3'd0;
+      side_piece.high <= 3'd4;
+      side_piece.tlp_class <= CLASS_P;
+      side_piece.credits <= 5'd1;
+      side_piece.bytes <= 9'd32;
+      side_piece.more <= 4'd0;
     end
   end
 
@@ -524,41 +717,31 @@ module dll_tx_framer #(
     if (rst) begin
       gate_req_valid <= '0;
     end else begin
-      gate_req_valid <= next_requested[0] ? next_requested : {1'b0, next_requested[1]};
+      gate_req_valid <= chosen.requested[0] ? chosen.requested : {1'b0, chosen.requested[1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (side_valid_next) begin
-        gate_req_class[2*slot +: 2] <= side_piece_next.tlp_class;
-        gate_req_data[5*slot +: 5] <= side_piece_next.credits;
-        gate_req_bytes[9*slot +: 9] <= side_piece_next.bytes;
-      end else if (slot == 0 && next_requested[0]) begin
-        gate_req_class[2*slot +: 2] <= next_piece[0].tlp_class;
-        gate_req_data[5*slot +: 5] <= next_piece[0].credits;
-        gate_req_bytes[9*slot +: 9] <= next_piece[0].bytes;
-      end else begin
-        gate_req_class[2*slot +: 2] <= next_piece[1].tlp_class;
-        gate_req_data[5*slot +: 5] <= next_piece[1].credits;
-        gate_req_bytes[9*slot +: 9] <= next_piece[1].bytes;
-      end
-    end
+    gate_req_class <= chosen.req_class;
+    gate_req_data <= chosen.req_data;
+    gate_req_bytes <= chosen.req_bytes;
   end
 
   dll_tx_np_park u_park (
     .clk           (clk),
     .rst           (rst),
     .write         (park_write),
-    .write_first   (park_write_first),
-    .write_last    (park_write_last),
+    .write_second  (!chosen.first_park),
+    .write_first   ({1'b1, item_piece[0].first}),
+    .write_last    ({item_piece[1].last, item_piece[0].last}),
     .write_data    (item_data),
-    .write_low     (park_write_low),
-    .write_high    (park_write_high),
-    .write_credits (park_write_credits),
-    .write_bytes   (park_write_bytes),
+    .write_low     ({item_piece[1].low, item_piece[0].low}),
+    .write_high    ({item_piece[1].high, item_piece[0].high}),
+    .write_credits ({item_piece[1].credits, item_piece[0].credits}),
+    .write_bytes   ({item_piece[1].bytes, item_piece[0].bytes}),
     .occupied      (park_occupied),
-    .occupied_next (park_occupied_next),
+    .open_entry    (park_open),
+    .complete      (park_complete),
     .head_valid    (park_head_valid),
     .read_beat     (park_read_beat),
     .read_data     (park_read_data),
@@ -591,24 +774,21 @@ module dll_tx_framer #(
   } issue_fields_t;
 
   issue_fields_t issue_fields;
+
   logic [23:0]   next_seq_slots;
   logic [1:0]    starts_issued;
 
   // compact the issued pieces into slots 0 and 1
   always_comb begin
-    logic lower;
-    lower = !first_ftx;
-    issue_fields.seg_valid = {first_ftx && second_ftx, issue};
-    issue_fields.seg_first = {current_piece[1].first, current_piece[lower].first};
-    issue_fields.seg_last = {current_piece[1].last, current_piece[lower].last};
-    issue_fields.seg_low = {current_piece[1].low, current_piece[lower].low};
-    issue_fields.seg_high = {current_piece[1].high, current_piece[lower].high};
-    next_seq_slots[11:0] = next_seq;
-    next_seq_slots[23:12] = current_piece[lower].first ? next_seq + 12'd1 : next_seq;
+    issue_fields.seg_valid = chosen.seg_valid;
+    issue_fields.seg_first = chosen.seg_first;
+    issue_fields.seg_last = chosen.seg_last;
+    issue_fields.seg_low = chosen.seg_low;
+    issue_fields.seg_high = chosen.seg_high;
+    next_seq_slots = {chosen.seg_seq, next_seq};
   end
 
-  assign starts_issued = 2'(issue_fields.seg_valid[0] && issue_fields.seg_first[0])
-                       + 2'(issue_fields.seg_valid[1] && issue_fields.seg_first[1]);
+  assign starts_issued = chosen.starts;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -616,19 +796,19 @@ module dll_tx_framer #(
       issue_seg_valid <= '0;
       next_seq <= '0;
     end else begin
-      issue_valid <= issue;
+      issue_valid <= chosen.issue;
       issue_seg_valid <= issue_fields.seg_valid;
       if (link_state == LINK_INACTIVE) begin
         next_seq <= '0;
       end else begin
-        next_seq <= next_seq + 12'(starts_issued);
+        next_seq <= starts_issued == 2'd0 ? next_seq : starts_issued == 2'd1 ? seq_plus_one : seq_plus_two;
       end
     end
   end
 
   dll_clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (chosen.issue),
     .test_enable (scan_en),
     .gated_clk   (issue_clock)
   );
@@ -749,6 +929,7 @@ module dll_tx_framer #(
     .rtx_seg_seq   (rtx_seg_seq),
     .rtx_seg_lcrc  (rtx_seg_lcrc),
     .replay_active (replay_active),
+    .flush         (link_state == LINK_INACTIVE),
     .dllp_valid    (dllp_valid),
     .dllp_content  (dllp_content),
     .dllp_crc      (dllp_crc),

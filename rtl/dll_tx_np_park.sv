@@ -3,15 +3,17 @@ module dll_tx_np_park (
   input  logic         clk,
   input  logic         rst,
   input  logic         write,
-  input  logic         write_first,
-  input  logic         write_last,
+  input  logic         write_second,
+  input  logic [1:0]   write_first,
+  input  logic [1:0]   write_last,
   input  logic [255:0] write_data,
-  input  logic [2:0]   write_low,
-  input  logic [2:0]   write_high,
-  input  logic [4:0]   write_credits,
-  input  logic [8:0]   write_bytes,
+  input  logic [5:0]   write_low,
+  input  logic [5:0]   write_high,
+  input  logic [9:0]   write_credits,
+  input  logic [17:0]  write_bytes,
   output logic         occupied,
-  output logic         occupied_next,
+  output logic         open_entry,
+  output logic [2:0]   complete,
   output logic         head_valid,
   input  logic [1:0]   read_beat,
   output logic [255:0] read_data,
@@ -23,31 +25,73 @@ module dll_tx_np_park (
   input  logic         pop
 );
 
+  // The largest non-posted TLP is a 4-dword header with 8 dwords of
+  // AtomicOp data, so an entry holds 12 dwords packed from dword 0.
   localparam int ENTRIES = 4;
+  localparam int DWORDS = 12;
 
-  logic [255:0] beats [ENTRIES][3];
-  logic [1:0]   beat_count [ENTRIES];
-  logic [2:0]   low [ENTRIES];
-  logic [2:0]   high [ENTRIES];
-  logic [4:0]   credits [ENTRIES];
-  logic [8:0]   bytes [ENTRIES];
-  logic [2:0]   head;
-  logic [2:0]   tail;
-  logic         open;
-  logic [1:0]   write_beat;
+  logic [31:0] words [ENTRIES][DWORDS];
+  logic [3:0]  length [ENTRIES];
+  logic [4:0]  credits [ENTRIES];
+  logic [8:0]  bytes [ENTRIES];
+  logic [2:0]  head;
+  logic [2:0]  tail;
+  logic        open;
+  logic [2:0]  offset;
+  logic [4:0]  filled;
 
-  // A TLP of 16 dwords that starts at dword 6 spans three beats.
-  assign write_beat = write_first ? 2'd0 : beat_count[tail[1:0]];
+  // Both pieces of the beat are placed ahead, each behind the dwords
+  // already written, and write_second picks one late in the cycle.
+  logic [2:0] rotation [2];
+  logic [4:0] start [2];
+  logic [4:0] finish [2];
+  logic       chosen_first;
+  logic       chosen_last;
+  logic [2:0] chosen_low;
+  logic [4:0] chosen_finish;
+
+  for (genvar piece = 0; piece < 2; piece++) begin : g_place
+    assign rotation[piece] = write_first[piece] ? write_low[3*piece +: 3] : offset;
+    assign start[piece] = write_first[piece] ? 5'd0 : filled;
+    assign finish[piece] = start[piece] + 5'(write_high[3*piece +: 3] - write_low[3*piece +: 3]) + 5'd1;
+  end
+
+  assign chosen_first = write_second ? write_first[1] : write_first[0];
+  assign chosen_last = write_second ? write_last[1] : write_last[0];
+  assign chosen_low = write_second ? write_low[5:3] : write_low[2:0];
+  assign chosen_finish = write_second ? finish[1] : finish[0];
+
+  // Every piece of a TLP takes dword (p + rotation) mod 8 of its beat into
+  // position p, because the TLP's first dword lands at position 0.
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < DWORDS; position++) begin
+      logic [1:0]  hit;
+      logic [31:0] word [2];
+      for (int piece = 0; piece < 2; piece++) begin
+        hit[piece] = 5'(position) >= start[piece] && 5'(position) < finish[piece];
+        word[piece] = write_data[32*((position + int'(rotation[piece])) % 8) +: 32];
+      end
+      if (write && hit[write_second]) begin
+        words[tail[1:0]][position] <= word[write_second];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (write) begin
-      beats[tail[1:0]][write_beat] <= write_data;
-      beat_count[tail[1:0]] <= write_beat + 2'd1;
-      high[tail[1:0]] <= write_high;
-      if (write_first) begin
-        low[tail[1:0]] <= write_low;
-        credits[tail[1:0]] <= write_credits;
-        bytes[tail[1:0]] <= write_bytes;
+      length[tail[1:0]] <= 4'(chosen_finish);
+      if (chosen_first) begin
+        credits[tail[1:0]] <= write_second ? write_credits[9:5] : write_credits[4:0];
+        bytes[tail[1:0]] <= write_second ? write_bytes[17:9] : write_bytes[8:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      filled <= chosen_finish;
+      if (chosen_first) begin
+        offset <= chosen_low;
       end
     end
   end
@@ -60,8 +104,8 @@ module dll_tx_np_park (
       open <= 1'b0;
     end else begin
       if (write) begin
-        open <= !write_last;
-        if (write_last) begin
+        open <= !chosen_last;
+        if (chosen_last) begin
           tail <= tail + 3'd1;
         end
       end
@@ -72,28 +116,30 @@ module dll_tx_np_park (
   end
 
   assign occupied = open || head != tail;
-
-  // occupancy after this cycle's write and pop
-  always_comb begin
-    logic       open_next;
-    logic [2:0] head_next;
-    logic [2:0] tail_next;
-    open_next = write ? !write_last : open;
-    tail_next = write && write_last ? tail + 3'd1 : tail;
-    head_next = pop ? head + 3'd1 : head;
-    occupied_next = open_next || head_next != tail_next;
-  end
+  assign open_entry = open;
+  assign complete = tail - head;
   assign head_valid = head != tail;
 
   // The reservation behind fab_tx_np_ready keeps a free entry for every
-  // non-posted TLP that can reach the park.
-  assert property (@(posedge clk) disable iff (rst) write && write_first |-> 3'(tail - head) < 3'(ENTRIES));
+  // non-posted TLP that can reach the park, and no TLP is longer than an entry.
+  assert property (@(posedge clk) disable iff (rst) write && chosen_first |-> 3'(tail - head) < 3'(ENTRIES));
+  assert property (@(posedge clk) disable iff (rst) write |-> chosen_finish <= 5'(DWORDS));
 
-  // head entry, one beat at a time
-  assign read_data = beats[head[1:0]][read_beat == 2'd3 ? 2'd2 : read_beat];
-  assign read_last = read_beat + 2'd1 == beat_count[head[1:0]];
-  assign read_low = read_beat == 2'd0 ? low[head[1:0]] : 3'd0;
-  assign read_high = read_last ? high[head[1:0]] : 3'd7;
+  // head entry, eight dwords a beat from dword 0
+  always_comb begin
+    read_data = '0;
+    for (int index = 0; index < 8; index++) begin
+      if (read_beat == 2'd0) begin
+        read_data[32*index +: 32] = words[head[1:0]][index];
+      end else if (index < DWORDS - 8) begin
+        read_data[32*index +: 32] = words[head[1:0]][8 + index];
+      end
+    end
+  end
+
+  assign read_last = read_beat != 2'd0 || length[head[1:0]] <= 4'd8;
+  assign read_low = 3'd0;
+  assign read_high = read_last ? 3'(length[head[1:0]] - 4'd1) : 3'd7;
   assign read_credits = credits[head[1:0]];
   assign read_bytes = bytes[head[1:0]];
 

@@ -31,6 +31,7 @@ module dll_tx_packer #(
   input  logic [23:0]  rtx_seg_seq,
   input  logic [63:0]  rtx_seg_lcrc,
   input  logic         replay_active,
+  input  logic         flush,
 
   // DLLPs
   input  logic         dllp_valid,
@@ -61,6 +62,7 @@ module dll_tx_packer #(
   // fresh beat buffer
   logic [255:0]          fresh_buffer [FRESH_BEATS];
   logic [FIELD_BITS-1:0] fresh_fields [FRESH_BEATS];
+  logic [1:0]            fresh_opens [FRESH_BEATS];
   logic [POINTER_BITS:0] fresh_head;
   logic [POINTER_BITS:0] fresh_tail;
   logic                  fresh_ready;
@@ -69,6 +71,7 @@ module dll_tx_packer #(
     logic                  entry_clock;
     logic [255:0]          entry_data;
     logic [FIELD_BITS-1:0] entry_fields;
+    logic [1:0]            entry_opens;
 
     dll_clock_gate u_gate (
       .clk         (clk),
@@ -81,10 +84,12 @@ module dll_tx_packer #(
       entry_data <= fresh_data;
       entry_fields <= {fresh_seg_valid, fresh_seg_first, fresh_seg_last, fresh_seg_low,
                        fresh_seg_high, fresh_seg_seq, fresh_seg_lcrc};
+      entry_opens <= {fresh_seg_valid[1] ? !fresh_seg_last[1] : !fresh_seg_last[0], !fresh_seg_last[0]};
     end
 
     assign fresh_buffer[entry] = entry_data;
     assign fresh_fields[entry] = entry_fields;
+    assign fresh_opens[entry] = entry_opens;
   end
 
   always_ff @(posedge clk) begin
@@ -113,28 +118,43 @@ module dll_tx_packer #(
   logic                  select_ready;
   logic                  open;
   logic                  open_replay;
+  logic                  fresh_open;
+  logic                  drop_open;
+  logic                  discard;
   logic                  take_replay;
   logic                  take_fresh;
   logic                  take_dllp;
   logic                  take;
   logic                  from_replay;
+  logic [FIELD_BITS-1:0] head_fields;
   logic [FIELD_BITS-1:0] taken_fields;
+  logic                  head_open;
   logic                  taken_open;
   logic                  select_clock;
+  logic [3:0]            select_length [2];
+  logic [3:0]            taken_length [2];
+
+  assign fresh_open = open && !open_replay;
+
+  // From the rise of replay_active until it falls, fresh TLPs that have not
+  // started here are dropped beat by beat, because the replay sends every
+  // granted TLP again. They are popped at once, so the framer never waits.
+  // A link loss drops everything in flight, replayed beats included.
+  assign discard = flush || ((replay_active || drop_open) && !fresh_open);
 
   // A TLP is finished from the source that started it, and replay goes
   // first at every packet boundary.
   always_comb begin
     take_replay = 1'b0;
     take_fresh = 1'b0;
-    if (select_ready) begin
+    if (select_ready && !flush) begin
       if (open) begin
         take_replay = open_replay && rtx_valid;
         take_fresh = !open_replay && fresh_ready;
       end else if (rtx_valid) begin
         take_replay = 1'b1;
       end else begin
-        take_fresh = !replay_active && fresh_ready;
+        take_fresh = !discard && fresh_ready;
       end
     end
   end
@@ -142,31 +162,71 @@ module dll_tx_packer #(
   // pick the next source without the ready chain
   assign from_replay = open ? open_replay : rtx_valid;
 
-  assign taken_fields = from_replay
-    ? {rtx_seg_valid, rtx_seg_first, rtx_seg_last, rtx_seg_low, rtx_seg_high, rtx_seg_seq, rtx_seg_lcrc}
-    : fresh_fields[fresh_head[POINTER_BITS-1:0]];
+  assign head_fields = fresh_fields[fresh_head[POINTER_BITS-1:0]];
 
-  // find whether the highest piece leaves a TLP open
+  // Drop a new TLP behind the end of an open fresh one during a replay.
+  always_comb begin
+    taken_fields = from_replay
+      ? {rtx_seg_valid, rtx_seg_first, rtx_seg_last, rtx_seg_low, rtx_seg_high, rtx_seg_seq, rtx_seg_lcrc}
+      : head_fields;
+    if (!from_replay && replay_active) begin
+      taken_fields[FIELD_BITS-1] = 1'b0;
+    end
+  end
+
+  // framed length of each piece, with the LCRC and END after a last one
+  always_comb begin
+    for (int piece = 0; piece < 2; piece++) begin
+      logic [2:0] low;
+      logic [2:0] high;
+      low = taken_fields[94+3*piece +: 3];
+      high = taken_fields[88+3*piece +: 3];
+      taken_length[piece] = 4'd0;
+      if (taken_fields[FIELD_BITS-2+piece]) begin
+        taken_length[piece] = {1'b0, high - low} + (taken_fields[FIELD_BITS-6+piece] ? 4'd3 : 4'd1);
+      end
+    end
+  end
+
+  // Whether the highest piece leaves a TLP open is kept beside each fresh
+  // beat, to keep the wide head multiplexer off the DLLP decision.
+  assign head_open = fresh_opens[fresh_head[POINTER_BITS-1:0]][1];
+
   always_comb begin
     taken_open = open;
-    if (take_replay || take_fresh) begin
-      taken_open = taken_fields[FIELD_BITS-1] ? !taken_fields[FIELD_BITS-5] : !taken_fields[FIELD_BITS-6];
+    if (take_replay) begin
+      taken_open = rtx_seg_valid[1] ? !rtx_seg_last[1] : !rtx_seg_last[0];
+    end else if (take_fresh) begin
+      taken_open = fresh_opens[fresh_head[POINTER_BITS-1:0]][replay_active ? 0 : 1];
     end
   end
 
   assign take_dllp = select_ready && dllp_valid && !taken_open;
   assign take = take_replay || take_fresh || take_dllp;
-  assign fresh_pop = take_fresh;
-  assign rtx_ready = select_ready && (open ? open_replay : 1'b1);
+  assign fresh_pop = take_fresh || (discard && !fresh_open && fresh_ready);
+  assign rtx_ready = flush || (select_ready && (open ? open_replay : 1'b1));
   assign dllp_taken = take_dllp;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       open <= 1'b0;
       open_replay <= 1'b0;
     end else if (take_replay || take_fresh) begin
       open <= taken_open;
       open_replay <= take_replay;
+    end
+  end
+
+  // track a dropped TLP until its last beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_open <= 1'b0;
+    end else if (fresh_pop && !take_fresh) begin
+      drop_open <= head_open;
+    end else if (take_fresh && replay_active) begin
+      drop_open <= head_fields[FIELD_BITS-1] && !head_fields[FIELD_BITS-5];
+    end else if (flush && fresh_open) begin
+      drop_open <= 1'b1;
     end
   end
 
@@ -180,6 +240,7 @@ module dll_tx_packer #(
   always_ff @(posedge select_clock) begin
     select_data <= from_replay ? rtx_data : fresh_buffer[fresh_head[POINTER_BITS-1:0]];
     select_fields <= (take_replay || take_fresh) ? taken_fields : '0;
+    select_length <= (take_replay || take_fresh) ? taken_length : '{default: '0};
     select_dllp <= take_dllp;
     select_content <= dllp_content;
     select_crc <= dllp_crc;
@@ -190,10 +251,10 @@ module dll_tx_packer #(
   logic        chunk_ready;
   slot_t       chunk [CHUNK];
   logic [3:0]  chunk_length;
+  logic [14:0] chunk_length_hot;
   logic        chunk_open;
   logic [23:0] carry;
   slot_t       framed [2][10];
-  logic [3:0]  piece_length [2];
   slot_t       packed_chunk [CHUNK];
   logic [3:0]  packed_length;
   logic [23:0] carry_next;
@@ -201,7 +262,7 @@ module dll_tx_packer #(
   logic        chunk_clock;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       select_valid <= 1'b0;
     end else if (select_ready) begin
       select_valid <= take;
@@ -211,7 +272,6 @@ module dll_tx_packer #(
   assign select_ready = !select_valid || chunk_ready;
 
   for (genvar piece = 0; piece < 2; piece++) begin : g_frame
-    logic        valid;
     logic        first;
     logic        last;
     logic [2:0]  low;
@@ -222,7 +282,6 @@ module dll_tx_packer #(
     logic [3:0]  dwords;
     logic [23:0] prefix;
 
-    assign valid = select_fields[FIELD_BITS-2+piece];
     assign first = select_fields[FIELD_BITS-4+piece];
     assign last = select_fields[FIELD_BITS-6+piece];
     assign low = select_fields[94+3*piece +: 3];
@@ -251,14 +310,13 @@ module dll_tx_packer #(
           framed[piece][index].k = (index == 0 && first) ? 4'b0001 : 4'b0000;
           framed[piece][index].start = index == 0 && first;
         end else if (last && 4'(index) == dwords) begin
-          framed[piece][index].data = {lcrc[7:0], normal[dwords-1][31:8]};
+          framed[piece][index].data = {lcrc[7:0], select_data[32*high+8 +: 24]};
         end else if (last && 4'(index) == dwords + 4'd1) begin
           framed[piece][index].data = {SYM_END, lcrc[31:8]};
           framed[piece][index].k = 4'b1000;
           framed[piece][index].finish = 1'b1;
         end
       end
-      piece_length[piece] = valid ? dwords + (last ? 4'd2 : 4'd0) : 4'd0;
     end
   end
 
@@ -275,15 +333,15 @@ module dll_tx_packer #(
     dllp_slots[1].finish = 1'b1;
     for (int index = 0; index < CHUNK; index++) begin
       packed_chunk[index] = '0;
-      if (4'(index) < piece_length[0]) begin
+      if (4'(index) < select_length[0]) begin
         packed_chunk[index] = framed[0][index];
-      end else if (4'(index) < piece_length[0] + piece_length[1]) begin
-        packed_chunk[index] = framed[1][4'(index) - piece_length[0]];
-      end else if (select_dllp && 4'(index) < piece_length[0] + piece_length[1] + 4'd2) begin
-        packed_chunk[index] = dllp_slots[1'(4'(index) - piece_length[0] - piece_length[1])];
+      end else if (4'(index) < select_length[0] + select_length[1]) begin
+        packed_chunk[index] = framed[1][4'(index) - select_length[0]];
+      end else if (select_dllp && 4'(index) < select_length[0] + select_length[1] + 4'd2) begin
+        packed_chunk[index] = dllp_slots[1'(4'(index) - select_length[0] - select_length[1])];
       end
     end
-    packed_length = piece_length[0] + piece_length[1] + (select_dllp ? 4'd2 : 4'd0);
+    packed_length = select_length[0] + select_length[1] + (select_dllp ? 4'd2 : 4'd0);
   end
 
   // keep the last three bytes of an open TLP
@@ -303,7 +361,7 @@ module dll_tx_packer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       chunk_valid <= 1'b0;
     end else if (chunk_ready) begin
       chunk_valid <= select_valid;
@@ -320,6 +378,7 @@ module dll_tx_packer #(
   always_ff @(posedge chunk_clock) begin
     chunk <= packed_chunk;
     chunk_length <= packed_length;
+    chunk_length_hot <= 15'(1) << packed_length;
     chunk_open <= select_open;
   end
 
@@ -327,91 +386,209 @@ module dll_tx_packer #(
   slot_t      store [CAPACITY];
   logic [4:0] count;
   logic       tail_open;
-  logic [3:0] emit;
-  logic [4:0] kept;
+  logic [7:0] emit;
+  logic [8:0] emit_hot;
+  logic [8:0] shift_hot;
+  logic [7:0] emit_next;
+  logic [3:0] emit_number;
+  logic [5:0] count_sum;
+  logic       accept;
   logic [4:0] count_next;
   logic       tail_open_next;
-  logic [7:0] next_starts;
-  logic       accept;
+  logic [7:0] emit_choice [9];
+  logic [8:0] emit_choice_hot [9];
+  logic [8:0] shift_next;
+  logic [CAPACITY:0] count_hot;
+  logic [CAPACITY-1:0] count_above;
+  logic [15:0] marks;
 
-  // Emit whole dwords up to eight, cut before a start beyond MAX_STARTS,
-  // and hold back a packet that has begun in the store but cannot finish
-  // in this block. The decision is made a cycle ahead from the next store,
-  // so that the wide shift below starts from a register.
-  function automatic logic [3:0] emit_count(input logic [4:0] stored, input logic open_tail,
-                                            input logic [7:0] starts);
-    logic [3:0] window;
-    logic [3:0] cut;
-    logic [3:0] hold;
-    int seen;
-    window = stored >= 5'd8 ? 4'd8 : stored[3:0];
-    cut = window;
-    seen = 0;
-    for (int index = 0; index < 8; index++) begin
-      if (4'(index) < window && starts[index]) begin
-        if (seen >= MAX_STARTS && cut > 4'(index)) begin
-          cut = 4'(index);
-        end
-        seen = seen + 1;
-      end
+  // Count comparisons come from a thermometer copy (bit k: count > k), and
+  // those of the count plus the chunk from it and a one-hot chunk length,
+  // so that no adder sits on the decision path.
+  function automatic logic above(input logic [CAPACITY-1:0] thermometer, input int level);
+    if (level < 0) begin
+      return 1'b1;
+    end else if (level >= CAPACITY) begin
+      return 1'b0;
     end
-    hold = window;
-    if (stored < 5'd8 && open_tail) begin
-      for (int index = 0; index < 8; index++) begin
-        if (4'(index) < window && starts[index]) begin
-          hold = 4'(index);
-        end
-      end
-    end
-    emit_count = cut < hold ? cut : hold;
+    return thermometer[level];
   endfunction
 
-  always_comb begin
+  function automatic logic sum_above(input logic [CAPACITY-1:0] thermometer, input logic [14:0] length,
+                                     input int level);
+    logic result;
+    result = 1'b0;
+    for (int size = 0; size < 15; size++) begin
+      result = result | (length[size] && above(thermometer, level - size));
+    end
+    return result;
+  endfunction
+
+  // Emit is kept as a thermometer (bit i set when dword i goes out). Up to
+  // eight dwords leave, cut before a start beyond MAX_STARTS, and a packet
+  // that has begun in the store but cannot finish in this block is held.
+  function automatic logic [7:0] emit_mask(input logic [7:0] window, input logic short,
+                                           input logic open_tail, input logic [7:0] starts);
+    logic [7:0] present;
+    logic       holding;
+    logic       later;
+    present = window & starts;
+    holding = short && open_tail && present != 8'h00;
     for (int index = 0; index < 8; index++) begin
-      next_starts[index] = 1'b0;
-      if (5'(index) < kept) begin
-        next_starts[index] = store[index + int'(emit)].start;
-      end else if (accept && 5'(index) - kept < 5'(CHUNK)) begin
-        next_starts[index] = chunk[4'(5'(index) - kept)].start;
+      // count each prefix on its own to keep the adders shallow
+      logic [3:0] seen;
+      seen = 4'($countones(present & 8'((9'h1 << (index + 1)) - 9'h1)));
+      later = 1'b0;
+      for (int after = index + 1; after < 8; after++) begin
+        later = later | present[after];
+      end
+      emit_mask[index] = window[index] && seen <= 4'(MAX_STARTS) && (!holding || later);
+    end
+  endfunction
+
+  // Decode the current emit mask. The store shift uses its own one-hot
+  // copy, so that the control logic does not share the wide fan-out.
+  always_comb begin
+    emit_hot[0] = !emit[0];
+    for (int shift = 1; shift < 8; shift++) begin
+      emit_hot[shift] = emit[shift-1] && !emit[shift];
+    end
+    emit_hot[8] = emit[7];
+    emit_number = 4'(emit[0]) + 4'(emit[1]) + 4'(emit[2]) + 4'(emit[3])
+                + 4'(emit[4]) + 4'(emit[5]) + 4'(emit[6]) + 4'(emit[7]);
+  end
+
+  assign count_sum = 6'(count) + 6'(chunk_length);
+
+  // Start marks of the first sixteen slots after the append, from the thermometer
+  // copy of the count to keep the binary count's fan-out off this path.
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      marks[index] = 1'b0;
+      for (int stored = 0; stored <= CAPACITY; stored++) begin
+        if (above(count_above, stored - 1) && !above(count_above, stored)) begin
+          if (index < stored) begin
+            marks[index] = marks[index] | store[index].start;
+          end else if (index - stored < CHUNK) begin
+            marks[index] = marks[index] | chunk[index - stored].start;
+          end
+        end
       end
     end
   end
 
-  assign count_next = kept + (accept ? 5'(chunk_length) : 5'd0);
+  // The next emit mask is worked out for every value of the current one
+  // from registers alone, and the current one only selects the result, so
+  // that the decision loop is a single multiplexer.
+  for (genvar shift = 0; shift <= 8; shift++) begin : g_choice
+    logic       fits;
+    logic [7:0] window_appended;
+    logic [7:0] window_kept;
+    logic [7:0] starts;
+    logic [7:0] mask;
+
+    // Compare the registers against constants rather than through the
+    // subtraction, and take the start marks of the appended store. Marks
+    // beyond the window are masked, so a chunk that does not fit needs no
+    // clearing there. Both outcomes of the append are decided, and whether
+    // the chunk fits only selects one at the end.
+    assign fits = chunk_valid && !sum_above(count_above, chunk_length_hot, CAPACITY + shift);
+
+    always_comb begin
+      for (int index = 0; index < 8; index++) begin
+        window_appended[index] = sum_above(count_above, chunk_length_hot, index + shift);
+        window_kept[index] = above(count_above, index + shift);
+        starts[index] = marks[index + shift];
+      end
+    end
+
+    assign mask = fits
+      ? emit_mask(window_appended, !sum_above(count_above, chunk_length_hot, 7 + shift), chunk_open, starts)
+      : emit_mask(window_kept, !above(count_above, 7 + shift), tail_open, starts);
+    assign emit_choice[shift] = mask;
+    assign emit_choice_hot[shift] = {mask[7], mask[6:0] & ~mask[7:1], !mask[0]};
+  end
+
+  always_comb begin
+    emit_next = '0;
+    shift_next = '0;
+    for (int shift = 0; shift <= 8; shift++) begin
+      emit_next = emit_next | (emit_hot[shift] ? emit_choice[shift] : 8'h00);
+      shift_next = shift_next | (emit_hot[shift] ? emit_choice_hot[shift] : 9'h000);
+    end
+  end
+
+  always_comb begin
+    accept = 1'b0;
+    for (int shift = 0; shift <= 8; shift++) begin
+      accept = accept | (emit_hot[shift] && count_sum <= 6'(CAPACITY + shift));
+    end
+    accept = accept && chunk_valid;
+  end
+
+  assign chunk_ready = !chunk_valid || accept;
+  assign count_next = (accept ? 5'(count_sum) : count) - 5'(emit_number);
   assign tail_open_next = accept ? chunk_open : tail_open;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       emit <= '0;
-    end else begin
-      emit <= emit_count(count_next, tail_open_next, next_starts);
-    end
-  end
-
-  assign kept = count - 5'(emit);
-  assign accept = chunk_valid && 6'(kept) + 6'(chunk_length) <= 6'(CAPACITY);
-  assign chunk_ready = !chunk_valid || accept;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
+      shift_hot <= 9'h001;
       count <= '0;
+      count_hot <= (CAPACITY+1)'(1);
+      count_above <= '0;
       tail_open <= 1'b0;
     end else begin
+      emit <= emit_next;
+      shift_hot <= shift_next;
       count <= count_next;
+      count_hot <= (CAPACITY+1)'(1) << count_next;
+      for (int level = 0; level < CAPACITY; level++) begin
+        count_above[level] <= count_next > 5'(level);
+      end
       tail_open <= tail_open_next;
     end
   end
 
+  // The kept count, one-hot and as a thermometer, from the count and
+  // emit registers without an adder.
+  logic [CAPACITY:0]   kept_hot;
+  logic [CAPACITY-1:0] kept_above;
+
+  always_comb begin
+    kept_hot = '0;
+    kept_above = '0;
+    for (int shift = 0; shift <= 8; shift++) begin
+      for (int level = 0; level <= CAPACITY; level++) begin
+        if (level + shift <= CAPACITY) begin
+          kept_hot[level] = kept_hot[level] | (shift_hot[shift] && count_hot[level + shift]);
+        end
+        if (level < CAPACITY) begin
+          kept_above[level] = kept_above[level] | (shift_hot[shift] && above(count_above, level + shift));
+        end
+      end
+    end
+  end
+
+  // Shift the kept dwords down and append the chunk behind them. Slots past
+  // the new count are never read, so they need no clearing.
   always_ff @(posedge clk) begin
     for (int index = 0; index < CAPACITY; index++) begin
-      slot_t value;
-      value = '0;
-      if (5'(index) < kept) begin
-        value = store[index + int'(emit) < CAPACITY ? index + int'(emit) : 0];
-      end else if (accept && 5'(index) - kept < 5'(CHUNK)) begin
-        value = chunk[4'(5'(index) - kept)];
+      slot_t kept_slot;
+      slot_t chunk_slot;
+      kept_slot = '0;
+      chunk_slot = '0;
+      for (int shift = 0; shift <= 8; shift++) begin
+        if (shift_hot[shift] && index + shift < CAPACITY) begin
+          kept_slot = kept_slot | store[index + shift];
+        end
       end
-      store[index] <= value;
+      for (int level = 0; level <= index; level++) begin
+        if (kept_hot[level] && index - level < CHUNK) begin
+          chunk_slot = chunk_slot | chunk[index - level];
+        end
+      end
+      store[index] <= kept_above[index] ? kept_slot : chunk_slot;
     end
   end
 
@@ -421,8 +598,8 @@ module dll_tx_packer #(
       block_k <= '0;
     end else begin
       for (int index = 0; index < 8; index++) begin
-        block_data[32*index +: 32] <= 4'(index) < emit ? store[index].data : 32'h0;
-        block_k[4*index +: 4] <= 4'(index) < emit ? store[index].k : 4'h0;
+        block_data[32*index +: 32] <= emit[index] ? store[index].data : 32'h0;
+        block_k[4*index +: 4] <= emit[index] ? store[index].k : 4'h0;
       end
     end
   end

@@ -179,6 +179,7 @@ module tb_dll_transmit;
 
   // expected TLPs per class, in fabric order
   typedef logic [31:0] dword_queue_t[$];
+  typedef dword_queue_t tlp_list_t[$];
   dword_queue_t expected [4][$];
   int sent_tlps = 0;
   int received_tlps = 0;
@@ -257,6 +258,8 @@ module tb_dll_transmit;
       1: begin header0 = 32'h00000000 | (32'(payload & 127) << 24); header_dwords = 3; end
       2: begin header0 = 32'h00000060 | (32'(payload & 127) << 24); header_dwords = 4; end
       3: begin header0 = 32'h0000004A | (32'(payload & 127) << 24); header_dwords = 3; end
+      5: begin header0 = 32'h0000006E | (32'(payload & 127) << 24); header_dwords = 4; end
+      6: begin header0 = 32'h0000004C | (32'(payload & 127) << 24); header_dwords = 3; end
       default: begin header0 = 32'h00000040 | (32'(payload & 127) << 24); header_dwords = 3; end
     endcase
     header0[23:8] = 16'($urandom);
@@ -270,6 +273,20 @@ module tb_dll_transmit;
       end
     end
     return tlp;
+  endfunction
+
+  // posted and completion TLPs of mixed sizes, queued as expected
+  function automatic tlp_list_t make_stream(input int count);
+    tlp_list_t tlps;
+    for (int number = 0; number < count; number++) begin
+      dword_queue_t tlp;
+      int kind;
+      kind = $urandom_range(0, 2);
+      tlp = make_tlp(kind == 0 ? 0 : kind == 1 ? 1 : 3, $urandom_range(1, 40));
+      tlps.push_back(tlp);
+      expected[tlp_class(tlp[0])].push_back(tlp);
+    end
+    return tlps;
   endfunction
 
   // fabric driver
@@ -323,6 +340,9 @@ module tb_dll_transmit;
 
   always_comb begin
     gate_grant = gate_req_valid & ~deny;
+    if (replay_active || link_state != 2'd2) begin
+      gate_grant = 2'b00;
+    end
     if (ignore_np_ready && gate_req_class[1:0] == 2'd1) begin
       gate_grant = 2'b00;
     end
@@ -335,8 +355,11 @@ module tb_dll_transmit;
   end
 
   int parked = 0;
+  int parked_beats = 0;
+  int dropped_beats = 0;
   int side_turns = 0;
   int denied = 0;
+  int grant_count = 0;
 
   always @(posedge lclk) begin
     if (gate_grant != 2'b00 && first_grant_time < 0) begin
@@ -345,13 +368,20 @@ module tb_dll_transmit;
     if (gate_req_valid != gate_grant) begin
       denied++;
     end
-    if (dut.u_framer.park_write && dut.u_framer.park_write_first) begin
+    if (dut.u_framer.park_write && dut.u_framer.u_park.chosen_first) begin
       parked++;
     end
-    if (dut.u_framer.side_start) begin
+    if (dut.u_framer.park_write && !dut.u_framer.u_park.chosen_first) begin
+      parked_beats++;
+    end
+    if (dut.u_framer.packer_pop && !dut.u_framer.u_packer.take_fresh) begin
+      dropped_beats++;
+    end
+    if (dut.u_framer.chosen.side_start) begin
       side_turns++;
     end
     deny <= deny_random ? 2'($urandom_range(0, 3) == 0 ? $urandom : 0) : 2'b00;
+    grant_count += int'(gate_grant[0]) + int'(gate_grant[1]);
     for (int slot = 0; slot < 2; slot++) begin
       if (gate_grant[slot]) begin
         granted.push_back('{int'(gate_req_class[2*slot +: 2]), int'(gate_req_data[5*slot +: 5]),
@@ -440,9 +470,10 @@ module tb_dll_transmit;
     logic [31:0] dwords[$];
   } replayed_t;
   replayed_t replay_expected[$];
-  replayed_t first_phase[$];
   int replayed_tlps = 0;
-  bit recording = 1'b0;
+  bit replay_seen = 1'b0;
+  dword_queue_t ftx_by_seq [int];
+  int ftx_ended = 0;
 
   typedef struct {
     logic [255:0] data;
@@ -454,8 +485,30 @@ module tb_dll_transmit;
     logic [23:0]  seg_seq;
     logic [63:0]  seg_lcrc;
   } framed_beat_t;
-  framed_beat_t recorded_beats[$];
   framed_beat_t replay_beats[$];
+
+  // replay stream of whole TLPs, each from dword 0 of a beat
+  function automatic void add_replay_beats(input replayed_t tlp);
+    int position;
+    position = 0;
+    while (position < tlp.dwords.size()) begin
+      framed_beat_t beat;
+      int count;
+      beat = '{default: '0};
+      count = tlp.dwords.size() - position < 8 ? tlp.dwords.size() - position : 8;
+      for (int dword = 0; dword < count; dword++) begin
+        beat.data[32*dword +: 32] = tlp.dwords[position + dword];
+      end
+      beat.seg_valid = 2'b01;
+      beat.seg_first = {1'b0, position == 0};
+      beat.seg_last = {1'b0, position + count == tlp.dwords.size()};
+      beat.seg_high = 6'(count - 1);
+      beat.seg_seq = 24'(tlp.seq);
+      beat.seg_lcrc = 64'(tlp_lcrc(tlp.seq, tlp.dwords));
+      replay_beats.push_back(beat);
+      position += count;
+    end
+  endfunction
 
   // replay stream driver
   always @(posedge lclk) begin
@@ -501,15 +554,23 @@ module tb_dll_transmit;
       tlp.push_back({packet[2+4*index+3], packet[2+4*index+2], packet[2+4*index+1], packet[2+4*index]});
     end
     lcrc = {packet[length+5], packet[length+4], packet[length+3], packet[length+2]};
-    if (replay_expected.size() != 0) begin
+    // The replay begins with a TLP that was already sent. Replayed TLPs
+    // that never went out fresh are then checked as fresh ones too.
+    if (replay_expected.size() != 0 && (replay_seen || int'(seq) != next_seq % 4096)) begin
       replayed_t want;
+      replay_seen = 1'b1;
       want = replay_expected.pop_front();
       if (want.seq != seq || want.dwords != tlp || lcrc != tlp_lcrc(seq, tlp)) begin
         $display("transmit: replayed TLP seq %0d differs from the one sent with seq %0d", seq, want.seq);
         errors++;
       end
       replayed_tlps++;
-      return;
+      if (replay_expected.size() == 0) begin
+        replay_seen = 1'b0;
+      end
+      if (int'(seq) != next_seq % 4096) begin
+        return;
+      end
     end
     if (lcrc != tlp_lcrc(seq, tlp)) begin
       $display("transmit: seq %0d LCRC %08x expected %08x", seq, lcrc, tlp_lcrc(seq, tlp));
@@ -594,7 +655,10 @@ module tb_dll_transmit;
     int starts;
     cycles++;
     starts = 0;
-    if (!lclk_rst) begin
+    if (lclk_rst || link_state == 2'd0) begin
+      in_packet = 1'b0;
+      in_dllp = 1'b0;
+    end else begin
       for (int dword = 0; dword < 8; dword++) begin
         logic [7:0] bytes [4];
         logic [3:0] k;
@@ -664,10 +728,6 @@ module tb_dll_transmit;
   logic [11:0] ftx_seq;
 
   always @(posedge lclk) begin
-    if (!lclk_rst && ftx_valid && recording) begin
-      recorded_beats.push_back('{ftx_data, ftx_seg_valid, ftx_seg_first, ftx_seg_last, ftx_seg_low,
-                                 ftx_seg_high, ftx_seg_seq, ftx_seg_lcrc});
-    end
     if (!lclk_rst && ftx_valid) begin
       for (int slot = 0; slot < 2; slot++) begin
         if (ftx_seg_valid[slot]) begin
@@ -679,9 +739,8 @@ module tb_dll_transmit;
             ftx_tlp.push_back(ftx_data[32*dword +: 32]);
           end
           if (ftx_seg_last[slot]) begin
-            if (recording) begin
-              first_phase.push_back('{ftx_seq, ftx_tlp});
-            end
+            ftx_by_seq[int'(ftx_seq)] = ftx_tlp;
+            ftx_ended++;
             if (ftx_seg_lcrc[32*slot +: 32] != tlp_lcrc(ftx_seq, ftx_tlp)) begin
               $display("transmit: ftx seq %0d LCRC %08x expected %08x", ftx_seq,
                        ftx_seg_lcrc[32*slot +: 32], tlp_lcrc(ftx_seq, ftx_tlp));
@@ -767,10 +826,8 @@ module tb_dll_transmit;
     #1;
     link_state = 2'd2;
     first_grant_time = -1;
-    recording = 1'b1;
     wait_drained(2000);
     repeat (20) @(posedge lclk);
-    recording = 1'b0;
     $display("transmit: %0d TLPs after link up, %0d errors", received_tlps, errors);
     $display("transmit: latency from the first grant to its STP at the pins: %0d lclk cycles",
              (first_stp_time - first_grant_time) / LCLK_PERIOD);
@@ -815,8 +872,13 @@ module tb_dll_transmit;
       int kind;
       kind = $urandom_range(0, 9);
       tlp = make_tlp(kind < 3 ? 0 : kind < 5 ? 1 : kind < 8 ? 2 : 3, $urandom_range(1, 64));
+      // non-posted: reads, compare-and-swap with 8 data dwords, fetch-and-add
       if (tlp_class(tlp[0]) == 1) begin
-        tlp = make_tlp(1, 0);
+        case ($urandom_range(0, 2))
+          0: tlp = make_tlp(1, 0);
+          1: tlp = make_tlp(5, 8);
+          default: tlp = make_tlp(6, $urandom_range(1, 2));
+        endcase
       end
       tlps.push_back(tlp);
       expected[tlp_class(tlp[0])].push_back(tlp);
@@ -845,24 +907,49 @@ module tb_dll_transmit;
     wait_drained(20000);
     repeat (50) @(posedge lclk);
 
-    // replay of the first phase while new TLPs wait
-    $display("transmit: replay of %0d TLPs in %0d beats while 40 new TLPs wait", first_phase.size(),
-             recorded_beats.size());
+    // replay in mid-traffic
+    $display("transmit: replay raised in mid-traffic");
     fabric_gaps = 1'b0;
     deny_random = 1'b0;
-    replay_expected = first_phase;
-    #1;
-    replay_active = 1'b1;
-    tlps = {};
-    for (int number = 0; number < 40; number++) begin
-      dword_queue_t tlp;
-      tlp = make_tlp(number % 3 == 0 ? 3 : 0, 1 + number);
-      tlps.push_back(tlp);
-      expected[tlp_class(tlp[0])].push_back(tlp);
+    add_beats(make_stream(60), 1'b1);
+    begin
+      int base;
+      int first_seq;
+      int waited;
+      base = received_tlps;
+      while (received_tlps < base + 12) @(posedge lclk);
+      waited = 0;
+      while (dut.u_framer.u_packer.fresh_tail == dut.u_framer.u_packer.fresh_head && waited < 200) begin
+        @(posedge lclk);
+        waited++;
+      end
+      #1;
+      replay_active = 1'b1;
+      first_seq = next_seq - 4;
+
+      // every granted TLP must reach the framed stream while the replay waits for it
+      waited = 0;
+      while (ftx_ended != grant_count && waited < 300) begin
+        @(posedge lclk);
+        waited++;
+      end
+      if (ftx_ended != grant_count) begin
+        $display("transmit: %0d granted TLPs held off the framed stream during the replay",
+                 grant_count - ftx_ended);
+        errors++;
+      end
+      for (int seq = first_seq; seq < grant_count; seq++) begin
+        replay_expected.push_back('{12'(seq), ftx_by_seq[seq % 4096]});
+        add_replay_beats(replay_expected[$]);
+      end
+      $display("transmit: replay of seq %0d to %0d, %0d of them not yet sent, %0d fresh beats dropped",
+               first_seq, grant_count - 1, grant_count - next_seq, dropped_beats);
+      if (dropped_beats == 0) begin
+        $display("transmit: the replay dropped no fresh beat");
+        errors++;
+      end
     end
-    add_beats(tlps, 1'b1);
-    repeat (30) @(posedge lclk);
-    replay_beats = recorded_beats;
+    repeat (5) @(posedge lclk);
     while (replay_beats.size() != 0 || rtx_valid) @(posedge lclk);
     repeat (10) @(posedge lclk);
     #1;
@@ -874,6 +961,42 @@ module tb_dll_transmit;
       errors++;
     end
 
+    // link loss in mid-traffic
+    $display("transmit: link lost in mid-traffic");
+    add_beats(make_stream(60), 1'b1);
+    begin
+      int base;
+      int lost;
+      base = received_tlps;
+      while (received_tlps < base + 10) @(posedge lclk);
+      #1;
+      link_state = 2'd0;
+      repeat (100) @(posedge lclk);
+
+      // TLPs granted but not sent are lost with the link
+      lost = granted.size();
+      while (granted.size() != 0) begin
+        grant_t grant;
+        grant = granted.pop_front();
+        void'(expected[grant.tlp_class].pop_front());
+      end
+      next_seq = 0;
+      grant_count = 0;
+      ftx_ended = 0;
+      $display("transmit: %0d granted TLPs lost with the link", lost);
+      if (lost == 0) begin
+        $display("transmit: the link loss found no TLP in flight");
+        errors++;
+      end
+      #1;
+      link_state = 2'd1;
+      repeat (20) @(posedge lclk);
+      #1;
+      link_state = 2'd2;
+    end
+    wait_drained(5000);
+    repeat (50) @(posedge lclk);
+
     for (int class_index = 0; class_index < 4; class_index++) begin
       if (expected[class_index].size() != 0) begin
         $display("transmit: %0d TLPs of class %0d never sent", expected[class_index].size(), class_index);
@@ -884,9 +1007,9 @@ module tb_dll_transmit;
       $display("transmit: %0d DLLPs never sent", expected_dllps.size() + expected_fc.size());
       errors++;
     end
-    $display("transmit: %0d TLPs parked, %0d side turns, %0d cycles with a request refused",
-             parked, side_turns, denied);
-    if (parked == 0 || side_turns == 0 || denied == 0) begin
+    $display("transmit: %0d TLPs parked (%0d further beats), %0d side turns, %0d cycles with a request refused",
+             parked, parked_beats, side_turns, denied);
+    if (parked == 0 || parked_beats == 0 || side_turns == 0 || denied == 0) begin
       $display("transmit: the mixed run did not reach the park, the side items or a refusal");
       errors++;
     end
