@@ -47,6 +47,7 @@ module dll_receive #(
   logic rx_block_valid;
   logic [255:0] rx_block_data;
   logic [31:0] rx_block_k;
+  logic [MAX_STARTS-1:0][7:0] rx_dllp_select;
 
   logic [SLOTS-1:0] tlp_valid;
   logic [SLOTS-1:0] tlp_first;
@@ -95,7 +96,9 @@ module dll_receive #(
   logic [1:0][1:0] data_out_region;
   logic [1:0][127:0] data_out;
 
-  dll_rx_lanes u_lanes (
+  dll_rx_lanes #(
+    .MAX_STARTS (MAX_STARTS)
+  ) u_lanes (
     .clk            (lclk),
     .rst            (lclk_rst),
     .pipe_rx_data   (pipe_rx_data),
@@ -103,7 +106,8 @@ module dll_receive #(
     .pipe_rx_valid  (pipe_rx_valid),
     .rx_block_valid (rx_block_valid),
     .rx_block_data  (rx_block_data),
-    .rx_block_k     (rx_block_k)
+    .rx_block_k     (rx_block_k),
+    .rx_dllp_select (rx_dllp_select)
   );
 
   dll_rx_deframer #(
@@ -114,6 +118,7 @@ module dll_receive #(
     .rx_block_valid    (rx_block_valid),
     .rx_block_data     (rx_block_data),
     .rx_block_k        (rx_block_k),
+    .rx_dllp_select    (rx_dllp_select),
     .dllp_found        (dllp_found),
     .dllp_bytes        (dllp_bytes),
     .tlp_valid         (tlp_valid),

@@ -9,6 +9,7 @@ module dll_rx_deframer #(
   input  logic                         rx_block_valid,
   input  logic [255:0]                 rx_block_data,
   input  logic [31:0]                  rx_block_k,
+  input  logic [MAX_STARTS-1:0][7:0]   rx_dllp_select,
 
   output logic [MAX_STARTS-1:0]        dllp_found,
   output logic [48*MAX_STARTS-1:0]     dllp_bytes,
@@ -68,31 +69,20 @@ module dll_rx_deframer #(
   endfunction
 
   // locate DLLPs in the current block, one carried from dword 7 of the previous block
-  logic [7:0] dllp_candidate;
+  // The destripe stage has already marked them, so this is a one-hot select.
   logic [7:0][47:0] dllp_candidate_bytes;
 
   always_comb begin
-    dllp_candidate[0] = is_symbol(prev_data, prev_k, 28, SYM_SDP) && is_symbol(rx_block_data, cur_k, 3, SYM_END);
     dllp_candidate_bytes[0] = {rx_block_data[23:0], prev_data[255:232]};
     for (int d = 0; d < 7; d++) begin
-      dllp_candidate[d+1] = is_symbol(rx_block_data, cur_k, 4*d, SYM_SDP) && is_symbol(rx_block_data, cur_k, 4*d+7, SYM_END);
       dllp_candidate_bytes[d+1] = rx_block_data[32*d+8 +: 48];
     end
-  end
-
-  always_comb begin
-    int count;
-    count = 0;
-    dllp_found = '0;
     dllp_bytes = '0;
-    for (int p = 0; p < 8; p++) begin
-      for (int s = 0; s < MAX_STARTS; s++) begin
-        if (dllp_candidate[p] && count == s) begin
-          dllp_found[s] = 1'b1;
-          dllp_bytes[48*s +: 48] = dllp_candidate_bytes[p];
-        end
+    for (int s = 0; s < MAX_STARTS; s++) begin
+      dllp_found[s] = rx_dllp_select[s] != 8'd0;
+      for (int p = 0; p < 8; p++) begin
+        if (rx_dllp_select[s][p]) dllp_bytes[48*s +: 48] = dllp_bytes[48*s +: 48] | dllp_candidate_bytes[p];
       end
-      if (dllp_candidate[p]) count = count + 1;
     end
   end
 
@@ -307,12 +297,35 @@ module dll_rx_deframer #(
     .out_seg_lcrc (engine_lcrc)
   );
 
-  // gather headers, received LCRC and payload start of each piece
+  // pick the received LCRC of each piece
+  logic [SLOTS-1:0][31:0] gather_lcrc;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      gather_lcrc[s] = (piece_high[s] == 3'd7) ? piece_next0 : piece_data[piece_high[s] + 3'd1];
+    end
+  end
+
+  // check stages, aligned with the LCRC engines
+  logic [3:0][7:0][31:0] check_data;
+  logic [3:0][SLOTS-1:0] check_valid;
+  logic [3:0][SLOTS-1:0] check_first;
+  logic [3:0][SLOTS-1:0] check_last;
+  logic [3:0][SLOTS-1:0][2:0] check_low;
+  logic [3:0][SLOTS-1:0][2:0] check_high;
+  logic [3:0][SLOTS-1:0][11:0] check_seq;
+  logic [2:0][SLOTS-1:0] check_edb;
+  logic [2:0][SLOTS-1:0][31:0] check_lcrc;
+  logic [3:0] check_abort;
+  logic [3:0] check_framing;
+  logic [SLOTS-1:0] verdict_lcrc_ok;
+
+  // gather headers and payload starts in the last check stage
+  // The pieces are gathered late, so that only one stage of header registers is needed.
   logic [3:0][31:0] open_hdr;
   logic [2:0] open_hdr_count;
   logic signed [5:0] open_payload_start;
   logic [SLOTS-1:0][3:0][31:0] gather_hdr;
-  logic [SLOTS-1:0][31:0] gather_lcrc;
   logic [SLOTS-1:0][5:0] gather_payload_start;
   logic [3:0][31:0] open_hdr_next;
   logic [2:0] open_hdr_count_next;
@@ -325,17 +338,16 @@ module dll_rx_deframer #(
     for (int s = 0; s < SLOTS; s++) begin
       logic signed [5:0] start;
       for (int m = 0; m < 4; m++) begin
-        if (piece_first[s]) begin
-          gather_hdr[s][m] = (int'(piece_low[s]) + m < 8) ? piece_data[piece_low[s] + 3'(m)] : '0;
+        if (check_first[2][s]) begin
+          gather_hdr[s][m] = (int'(check_low[2][s]) + m < 8) ? check_data[2][check_low[2][s] + 3'(m)] : '0;
         end else if (m < int'(open_hdr_count)) begin
           gather_hdr[s][m] = open_hdr[m];
         end else begin
-          gather_hdr[s][m] = piece_data[3'(m) - open_hdr_count];
+          gather_hdr[s][m] = check_data[2][3'(m) - open_hdr_count];
         end
       end
-      gather_lcrc[s] = (piece_high[s] == 3'd7) ? piece_next0 : piece_data[piece_high[s] + 3'd1];
-      if (piece_first[s]) begin
-        start = $signed({3'd0, piece_low[s]}) + 6'sd3 + $signed({5'd0, piece_data[piece_low[s]][5]});
+      if (check_first[2][s]) begin
+        start = $signed({3'd0, check_low[2][s]}) + 6'sd3 + $signed({5'd0, check_data[2][check_low[2][s]][5]});
       end else begin
         // keep the unit phase (start mod 4) once the payload began two blocks back
         start = open_payload_start - 6'sd8;
@@ -346,9 +358,9 @@ module dll_rx_deframer #(
         end
       end
       gather_payload_start[s] = start;
-      if (piece_valid[s] && !piece_last[s]) begin
+      if (check_valid[2][s] && !check_last[2][s]) begin
         open_hdr_next = gather_hdr[s];
-        open_hdr_count_next = (piece_first[s] && piece_low[s] > 3'd4) ? 3'(8 - int'(piece_low[s])) : 3'd4;
+        open_hdr_count_next = (check_first[2][s] && check_low[2][s] > 3'd4) ? 3'(8 - int'(check_low[2][s])) : 3'd4;
         open_payload_start_next = start;
       end
     end
@@ -360,46 +372,78 @@ module dll_rx_deframer #(
     open_payload_start <= open_payload_start_next;
   end
 
-  // check stages, aligned with the LCRC engines
-  logic [2:0][7:0][31:0] check_data;
-  logic [2:0][SLOTS-1:0] check_valid;
-  logic [2:0][SLOTS-1:0] check_first;
-  logic [2:0][SLOTS-1:0] check_last;
-  logic [2:0][SLOTS-1:0][2:0] check_low;
-  logic [2:0][SLOTS-1:0][2:0] check_high;
-  logic [2:0][SLOTS-1:0][11:0] check_seq;
-  logic [2:0][SLOTS-1:0] check_edb;
-  logic [2:0][SLOTS-1:0][31:0] check_lcrc;
-  logic [2:0][SLOTS-1:0][3:0][31:0] check_hdr;
-  logic [2:0][SLOTS-1:0][5:0] check_payload_start;
-  logic [2:0] check_abort;
-  logic [2:0] check_framing;
-  logic [1:0][SLOTS-1:0][1:0] check_class;
-  logic [1:0][SLOTS-1:0] check_cfg;
+  // decode class and configuration messages
+  // Every dword position is decoded in parallel, and the header's own positions then pick the flags,
+  // which is shorter than decoding the gathered words.
+  function automatic logic [1:0] class_of(input logic has_data, input logic [4:0] kind);
+    if (kind == 5'b01010 || kind == 5'b01011) return CLASS_CPL;
+    if ((kind == 5'b00000 && !has_data) || kind == 5'b00010 || kind[4:1] == 4'b0010
+        || kind == 5'b01100 || kind == 5'b01101 || kind == 5'b01110) return CLASS_NP;
+    return CLASS_P;
+  endfunction
 
-  // decode class and configuration messages from the gathered header
+  function automatic logic cfg_first(input logic [7:0] format_type, input logic [9:0] length);
+    return format_type == 8'h72 && length == 10'd1 || format_type == 8'h32;
+  endfunction
+
+  function automatic logic cfg_second(input logic [7:0] code);
+    return code == CFG_MSG_CODE;
+  endfunction
+
+  function automatic logic cfg_third(input logic [15:0] vendor);
+    return {vendor[7:0], vendor[15:8]} == VENDOR_ID;
+  endfunction
+
   logic [SLOTS-1:0][1:0] decode_class;
   logic [SLOTS-1:0] decode_cfg;
 
   always_comb begin
+    logic [9:0][1:0] position_class;
+    logic [9:0] position_first;
+    logic [9:0] position_second;
+    logic [9:0] position_third;
+    for (int d = 0; d < 10; d++) begin
+      position_class[d] = d < 8 ? class_of(check_data[2][d % 8][6], check_data[2][d % 8][4:0]) : CLASS_P;
+      position_first[d] = d < 8 && cfg_first(check_data[2][d % 8][7:0],
+                                             {check_data[2][d % 8][17:16], check_data[2][d % 8][31:24]});
+      position_second[d] = d < 8 && cfg_second(check_data[2][d % 8][31:24]);
+      position_third[d] = d < 8 && cfg_third(check_data[2][d % 8][31:16]);
+    end
     for (int s = 0; s < SLOTS; s++) begin
-      logic has_data;
-      logic [4:0] kind;
-      logic [9:0] length;
-      has_data = check_hdr[0][s][0][6];
-      kind = check_hdr[0][s][0][4:0];
-      length = {check_hdr[0][s][0][17:16], check_hdr[0][s][0][31:24]};
-      if (kind == 5'b01010 || kind == 5'b01011) begin
-        decode_class[s] = CLASS_CPL;
-      end else if ((kind == 5'b00000 && !has_data) || kind == 5'b00010 || kind[4:1] == 4'b0010
-                   || kind == 5'b01100 || kind == 5'b01101 || kind == 5'b01110) begin
-        decode_class[s] = CLASS_NP;
+      logic second;
+      logic third;
+      if (check_first[2][s]) begin
+        decode_class[s] = position_class[4'(check_low[2][s])];
+        second = position_second[4'(check_low[2][s]) + 4'd1];
+        third = position_third[4'(check_low[2][s]) + 4'd2];
+        decode_cfg[s] = position_first[4'(check_low[2][s])] && second && third;
       end else begin
-        decode_class[s] = CLASS_P;
+        decode_class[s] = class_of(open_hdr[0][6], open_hdr[0][4:0]);
+        second = (open_hdr_count >= 3'd2) ? cfg_second(open_hdr[1][31:24]) : position_second[0];
+        if (open_hdr_count >= 3'd3) begin
+          third = cfg_third(open_hdr[2][31:16]);
+        end else begin
+          third = position_third[2 - int'(open_hdr_count)];
+        end
+        decode_cfg[s] = cfg_first(open_hdr[0][7:0], {open_hdr[0][17:16], open_hdr[0][31:24]}) && second && third;
       end
-      decode_cfg[s] = (check_hdr[0][s][0][7:0] == 8'h72 && length == 10'd1 || check_hdr[0][s][0][7:0] == 8'h32)
-                      && check_hdr[0][s][1][31:24] == CFG_MSG_CODE
-                      && {check_hdr[0][s][2][23:16], check_hdr[0][s][2][31:24]} == VENDOR_ID;
+    end
+  end
+
+  // register header, class and payload start beside the verdict
+  logic [SLOTS-1:0][3:0][31:0] verdict_hdr;
+  logic [SLOTS-1:0][5:0] verdict_payload_start;
+  logic [SLOTS-1:0][1:0] verdict_class;
+  logic [SLOTS-1:0] verdict_cfg;
+
+  always_ff @(posedge clk) begin
+    verdict_payload_start <= gather_payload_start;
+    verdict_class <= decode_class;
+    verdict_cfg <= decode_cfg;
+    for (int s = 0; s < SLOTS; s++) begin
+      verdict_hdr[s][2:0] <= gather_hdr[s][2:0];
+      // a 3-dword header leaves dword 3 zero
+      verdict_hdr[s][3] <= gather_hdr[s][0][5] ? gather_hdr[s][3] : '0;
     end
   end
 
@@ -412,29 +456,17 @@ module dll_rx_deframer #(
     check_seq[0] <= piece_seq;
     check_edb[0] <= piece_edb;
     check_lcrc[0] <= gather_lcrc;
-    check_hdr[0] <= gather_hdr;
-    check_payload_start[0] <= gather_payload_start;
-    check_class[0] <= decode_class;
-    check_cfg[0] <= decode_cfg;
-    check_class[1] <= check_class[0];
-    check_cfg[1] <= check_cfg[0];
     for (int i = 1; i < 3; i++) begin
+      check_edb[i] <= check_edb[i-1];
+      check_lcrc[i] <= check_lcrc[i-1];
+    end
+    for (int i = 1; i < 4; i++) begin
       check_data[i] <= check_data[i-1];
       check_first[i] <= check_first[i-1];
       check_last[i] <= check_last[i-1];
       check_low[i] <= check_low[i-1];
       check_high[i] <= check_high[i-1];
       check_seq[i] <= check_seq[i-1];
-      check_edb[i] <= check_edb[i-1];
-      check_lcrc[i] <= check_lcrc[i-1];
-      check_hdr[i] <= check_hdr[i-1];
-    end
-    // a 3-dword header leaves dword 3 zero
-    for (int s = 0; s < SLOTS; s++) begin
-      if (!check_hdr[0][s][0][5]) check_hdr[1][s][3] <= '0;
-    end
-    for (int i = 1; i < 3; i++) begin
-      check_payload_start[i] <= check_payload_start[i-1];
     end
   end
 
@@ -447,7 +479,7 @@ module dll_rx_deframer #(
       check_valid[0] <= piece_valid;
       check_abort[0] <= piece_abort;
       check_framing[0] <= err_framing;
-      for (int i = 1; i < 3; i++) begin
+      for (int i = 1; i < 4; i++) begin
         check_valid[i] <= check_valid[i-1];
         check_abort[i] <= check_abort[i-1];
         check_framing[i] <= check_framing[i-1];
@@ -455,25 +487,28 @@ module dll_rx_deframer #(
     end
   end
 
-  // verdict stage outputs
-  assign tlp_valid = check_valid[2];
-  assign tlp_first = check_first[2];
-  assign tlp_last = check_last[2];
-  assign tlp_low = check_low[2];
-  assign tlp_high = check_high[2];
-  assign tlp_seq = check_seq[2];
-  assign tlp_class = check_class[1];
-  assign tlp_cfg = check_cfg[1];
-  assign tlp_hdr = check_hdr[2];
-  assign tlp_payload_start = check_payload_start[2];
-  assign tlp_data = check_data[2];
-  assign tlp_abort = check_abort[2];
-  assign tlp_framing = check_framing[2];
-
-  always_comb begin
+  // register the LCRC verdict beside the last check stage
+  // The compare is too slow to feed the sequence check in the same cycle.
+  always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      tlp_lcrc_ok[s] = engine_valid && engine_last[s] && engine_lcrc[32*s +: 32] == check_lcrc[2][s] && !check_edb[2][s];
+      verdict_lcrc_ok[s] <= engine_valid && engine_last[s] && engine_lcrc[32*s +: 32] == check_lcrc[2][s] && !check_edb[2][s];
     end
   end
+
+  // verdict stage outputs
+  assign tlp_valid = check_valid[3];
+  assign tlp_first = check_first[3];
+  assign tlp_last = check_last[3];
+  assign tlp_low = check_low[3];
+  assign tlp_high = check_high[3];
+  assign tlp_seq = check_seq[3];
+  assign tlp_class = verdict_class;
+  assign tlp_cfg = verdict_cfg;
+  assign tlp_hdr = verdict_hdr;
+  assign tlp_payload_start = verdict_payload_start;
+  assign tlp_data = check_data[3];
+  assign tlp_abort = check_abort[3];
+  assign tlp_framing = check_framing[3];
+  assign tlp_lcrc_ok = verdict_lcrc_ok;
 
 endmodule

@@ -50,10 +50,26 @@ module dll_rx_egress #(
   logic [2:0][HP:0] hdr_reserved;
   logic [2:0][6:0] hdr_push_index;
   logic [2:0][1:0] hdr_pop;
+  logic stall;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      hdr_read[c] = !rst && hdr_available[c] && hdr_reserved[c] < (HP+1)'(HDR_DEPTH);
+      hdr_read[c] = !rst && !stall && hdr_available[c] && hdr_reserved[c] < (HP+1)'(HDR_DEPTH);
+    end
+  end
+
+  // work out payload units and last dword as a header loads
+  logic [2:0][4:0] load_units;
+  logic [2:0][1:0] load_last_dword;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic has_data;
+      logic [9:0] length;
+      has_data = hdr_read_data[c][6];
+      length = {hdr_read_data[c][17:16], hdr_read_data[c][31:24]};
+      load_units[c] = has_data ? 5'((length + 10'd3) >> 2) : 5'd0;
+      load_last_dword[c] = has_data ? 2'(length - 10'd1) : 2'd0;
     end
   end
 
@@ -75,18 +91,12 @@ module dll_rx_egress #(
       logic [6:0] index;
       logic [4:0] units;
       logic [1:0] last_dword;
-      logic has_data;
-      logic [9:0] length;
-
-      // payload units and last dword from Fmt and Length, worked out as the entry loads
-      assign has_data = hdr_read_data[c][6];
-      assign length = {hdr_read_data[c][17:16], hdr_read_data[c][31:24]};
 
       always_ff @(posedge gated_clk) begin
         hdr <= hdr_read_data[c];
         index <= hdr_push_index[c];
-        units <= has_data ? 5'((length + 10'd3) >> 2) : 5'd0;
-        last_dword <= has_data ? 2'(length - 10'd1) : 2'd0;
+        units <= load_units[c];
+        last_dword <= load_last_dword[c];
       end
 
       assign hdr_entry[c][e] = hdr;
@@ -115,27 +125,80 @@ module dll_rx_egress #(
     end
   end
 
+  // register the head entry fields
+  // Both possible heads of the next cycle are looked up ahead of the pop, which then only selects.
+  // The units check uses the unit count of the last cycle, like units_ready itself.
+  logic [2:0][4:0] head_units;
+  logic [2:0][1:0] head_last_dword;
+  logic [2:0] head_units_ok;
+  logic [2:0][8:0] units_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_units <= '0;
+      head_last_dword <= '0;
+      head_units_ok <= '0;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        logic [1:0][HP-1:0] slot;
+        logic [1:0][4:0] units;
+        logic [1:0][1:0] last_dword;
+        logic [1:0] units_ok;
+        for (int k = 0; k < 2; k++) begin
+          slot[k] = hdr_head[c] + HP'(k);
+          if (hdr_read_valid[c] && hdr_tail[c] == slot[k]) begin
+            units[k] = load_units[c];
+            last_dword[k] = load_last_dword[c];
+          end else begin
+            units[k] = entry_units[c][slot[k]];
+            last_dword[k] = entry_last_dword[c][slot[k]];
+          end
+          units_ok[k] = units_ready[c] >= 9'(units[k]);
+        end
+        head_units[c] <= hdr_pop[c][0] ? units[1] : units[0];
+        head_last_dword[c] <= hdr_pop[c][0] ? last_dword[1] : last_dword[0];
+        head_units_ok[c] <= hdr_pop[c][0] ? units_ok[1] : units_ok[0];
+      end
+    end
+  end
+
   // release walkers: an entry may go once the posted start count reaches its stamp
+  // The stamp of the walker's entry is read a cycle ahead into a register. The read port then looks
+  // at the next entry, or again at the same one while its stamp is not yet valid.
   logic [8:0] posted_sent;
   logic [1:0][6:0] release_count;
   logic [1:0] release_step;
+  logic [1:0][8:0] stamp_held;
+  logic [1:0] stamp_valid;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic [8:0] distance;
-      distance = stamp[k] - posted_sent;
-      stamp_index[k] = release_count[k][5:0];
-      release_step[k] = release_count[k] != hdr_write_count[k+1] && (distance == 9'd0 || distance[8]);
+      distance = stamp_held[k] - posted_sent;
+      stamp_index[k] = stamp_valid[k] ? release_count[k][5:0] + 6'd1 : release_count[k][5:0];
+      release_step[k] = stamp_valid[k] && (distance == 9'd0 || distance[8]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       release_count <= '0;
+      stamp_valid <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         release_count[k] <= release_count[k] + 7'(release_step[k]);
+        if (!stamp_valid[k]) begin
+          stamp_valid[k] <= release_count[k] != hdr_write_count[k+1];
+        end else if (release_step[k]) begin
+          stamp_valid[k] <= release_count[k] + 7'd1 != hdr_write_count[k+1];
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (!stamp_valid[k] || release_step[k]) stamp_held[k] <= stamp[k];
     end
   end
 
@@ -225,8 +288,8 @@ module dll_rx_egress #(
       order[i] = 2'((int'(base) + i) % 3);
     end
     for (int r = 0; r < 3; r++) begin
-      first_request[r] = data_available[r][read_half[r]] && data_reserved[r] < (DP+1)'(DATA_DEPTH);
-      second_request[r] = data_available[r][~read_half[r]] && data_reserved[r] + (DP+1)'(1) < (DP+1)'(DATA_DEPTH);
+      first_request[r] = !stall && data_available[r][read_half[r]] && data_reserved[r] < (DP+1)'(DATA_DEPTH);
+      second_request[r] = !stall && data_available[r][~read_half[r]] && data_reserved[r] + (DP+1)'(1) < (DP+1)'(DATA_DEPTH);
     end
     first_request[3] = 1'b0;
     second_request[3] = 1'b0;
@@ -285,7 +348,6 @@ module dll_rx_egress #(
   // units a region can still supply
   // The unread count is a cycle old, so the reads started last cycle are taken off to avoid counting them twice.
   logic [2:0][1:0] read_units_last;
-  logic [2:0][8:0] units_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -368,15 +430,15 @@ module dll_rx_egress #(
   // four-entry views for a 2-bit class index
   logic [3:0][HDR_DEPTH-1:0][127:0] hdr_view;
   logic [3:0][HP-1:0] hdr_head_view;
-  logic [3:0][HDR_DEPTH-1:0][4:0] units_view;
-  logic [3:0][HDR_DEPTH-1:0][1:0] last_view;
+  logic [3:0][4:0] units_view;
+  logic [3:0][1:0] last_view;
 
   assign hdr_view[2:0] = hdr_entry;
   assign hdr_view[3] = '0;
   assign hdr_head_view = {HP'(0), hdr_head};
-  assign units_view[2:0] = entry_units;
+  assign units_view[2:0] = head_units;
   assign units_view[3] = '0;
-  assign last_view[2:0] = entry_last_dword;
+  assign last_view[2:0] = head_last_dword;
   assign last_view[3] = '0;
 
   // eligibility of a start in segment 1, from the head entries alone
@@ -385,12 +447,10 @@ module dll_rx_egress #(
   always_comb begin
     second_eligible[3] = 1'b0;
     for (int c = 0; c < 3; c++) begin
-      logic [4:0] need;
-      need = entry_units[c][hdr_head[c]];
       second_eligible[c] = hdr_count[c] != '0 && ready_sampled[c]
                            && entry_released[c][hdr_head[c]]
-                           && (need == 5'd0 || data_count[c] != '0)
-                           && units_ready[c] >= 9'(need);
+                           && (head_units[c] == 5'd0 || data_count[c] != '0)
+                           && head_units_ok[c];
     end
   end
 
@@ -471,11 +531,11 @@ module dll_rx_egress #(
       // start in segment 0
       for (int c = 0; c < 3; c++) begin
         slot = hdr_head[c];
-        need = entry_units[c][slot];
+        need = head_units[c];
         eligible[c] = hdr_count[c] != '0 && ready_sampled[c]
                       && entry_released[c][slot]
                       && {1'b0, data_count[c]} >= ((need >= 5'd2) ? (DP+2)'(2) : (DP+2)'(need))
-                      && units_ready[c] >= 9'(need);
+                      && head_units_ok[c];
       end
       chosen = 1'b0;
       for (int i = 0; i < 3; i++) begin
@@ -487,7 +547,7 @@ module dll_rx_egress #(
       end
       seg1_free = 1'b1;
       if (chosen) begin
-        units = units_view[pick][hdr_head_view[pick]];
+        units = units_view[pick];
         beat_valid = 1'b1;
         first_used = 1'b1;
         first_class = pick;
@@ -507,7 +567,7 @@ module dll_rx_egress #(
         data_select_slot[1] = data_head_view[pick] + DP'(1);
         if (units <= 5'd1) begin
           beat_eop[0] = 1'b1;
-          beat_eop_dw[0] = last_view[pick][hdr_head_view[pick]];
+          beat_eop_dw[0] = last_view[pick];
           for (int k = 0; k < 3; k++) begin
             if (pick == 2'(k)) used[k] = 2'(units);
           end
@@ -518,12 +578,12 @@ module dll_rx_egress #(
           end
           if (units == 5'd2) begin
             beat_eop[1] = 1'b1;
-            beat_eop_dw[1] = last_view[pick][hdr_head_view[pick]];
+            beat_eop_dw[1] = last_view[pick];
           end else begin
             next_open_active = 1'b1;
             next_open_class = pick;
             next_open_units = units - 5'd2;
-            next_open_last_dword = last_view[pick][hdr_head_view[pick]];
+            next_open_last_dword = last_view[pick];
           end
         end
       end
@@ -542,7 +602,7 @@ module dll_rx_egress #(
       end
       if (chosen) begin
         slot = hdr_head_view[pick];
-        units = units_view[pick][slot];
+        units = units_view[pick];
         beat_valid = 1'b1;
         beat_sop[1] = 1'b1;
         beat_class[1] = pick;
@@ -557,7 +617,7 @@ module dll_rx_egress #(
         data_select_slot[1] = data_head_view[pick];
         if (units <= 5'd1) begin
           beat_eop[1] = 1'b1;
-          beat_eop_dw[1] = last_view[pick][slot];
+          beat_eop_dw[1] = last_view[pick];
           for (int k = 0; k < 3; k++) begin
             if (pick == 2'(k)) used[k] = 2'(units);
           end
@@ -568,13 +628,13 @@ module dll_rx_egress #(
           next_open_active = 1'b1;
           next_open_class = pick;
           next_open_units = units - 5'd1;
-          next_open_last_dword = last_view[pick][slot];
+          next_open_last_dword = last_view[pick];
         end
       end
     end
 
-    hdr_pop = popped;
-    data_pop = used;
+    hdr_pop = stall ? '0 : popped;
+    data_pop = stall ? '0 : used;
   end
 
   always_ff @(posedge clk) begin
@@ -585,7 +645,7 @@ module dll_rx_egress #(
       open_last_dword <= '0;
       priority_first <= '0;
       posted_sent <= '0;
-    end else begin
+    end else if (!stall) begin
       open_active <= next_open_active;
       open_class <= next_open_class;
       open_units <= next_open_units;
@@ -610,12 +670,14 @@ module dll_rx_egress #(
   logic [1:0][DP-1:0] data_select_slot_held;
 
   always_ff @(posedge clk) begin
-    beat_eop_dw_held <= beat_eop_dw;
-    beat_class_held <= beat_class;
-    hdr_select_class_held <= hdr_select_class;
-    hdr_select_slot_held <= hdr_select_slot;
-    data_select_region_held <= data_select_region;
-    data_select_slot_held <= data_select_slot;
+    if (!stall) begin
+      beat_eop_dw_held <= beat_eop_dw;
+      beat_class_held <= beat_class;
+      hdr_select_class_held <= hdr_select_class;
+      hdr_select_slot_held <= hdr_select_slot;
+      data_select_region_held <= data_select_region;
+      data_select_slot_held <= data_select_slot;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -624,11 +686,23 @@ module dll_rx_egress #(
       beat_sop_held <= '0;
       beat_eop_held <= '0;
       data_select_held <= '0;
-    end else begin
+    end else if (!stall) begin
       beat_valid_held <= beat_valid;
       beat_sop_held <= beat_sop;
       beat_eop_held <= beat_eop;
       data_select_held <= data_select;
+    end
+  end
+
+  // hold a start whose ready fell
+  // A start leaves only if its class was ready at the last edge, one cycle later than the decision
+  // saw. A held beat stops the decision and the prefetch reads, so that its entries are not refilled.
+  always_comb begin
+    logic [3:0] ready_view;
+    ready_view = {1'b0, ready_sampled};
+    stall = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      if (beat_sop_held[i] && !ready_view[beat_class_held[i]]) stall = 1'b1;
     end
   end
 
@@ -648,9 +722,9 @@ module dll_rx_egress #(
       fab_rx_sop <= '0;
       fab_rx_eop <= '0;
     end else begin
-      fab_rx_valid <= beat_valid_held;
-      fab_rx_sop <= beat_sop_held;
-      fab_rx_eop <= beat_eop_held;
+      fab_rx_valid <= beat_valid_held && !stall;
+      fab_rx_sop <= stall ? 2'b00 : beat_sop_held;
+      fab_rx_eop <= stall ? 2'b00 : beat_eop_held;
     end
   end
 

@@ -113,9 +113,20 @@ module dll_rx_queue #(
     end
   end
 
+  // decode the synchronized pointers into registers
+  // A decoded pointer lags by a cycle, which only holds back writes and credits.
+  always_ff @(posedge lclk) begin
+    if (lclk_rst) begin
+      hdr_read_seen <= '0;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        hdr_read_seen[c] <= from_gray(CLASS_NP, hdr_read_gray_sync[c]);
+      end
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      hdr_read_seen[c] = from_gray(CLASS_NP, hdr_read_gray_sync[c]);
       hdr_count[c] = hdr_write_pointer[c] - hdr_read_seen[c];
     end
   end
@@ -157,9 +168,18 @@ module dll_rx_queue #(
     end
   end
 
+  always_ff @(posedge fclk) begin
+    if (fclk_rst) begin
+      hdr_write_count <= '0;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        hdr_write_count[c] <= from_gray(CLASS_NP, hdr_write_gray_sync[c]);
+      end
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      hdr_write_count[c] = from_gray(CLASS_NP, hdr_write_gray_sync[c]);
       hdr_available[c] = hdr_read_pointer[c] != hdr_write_count[c];
     end
   end
@@ -329,16 +349,29 @@ module dll_rx_queue #(
   logic [2:0][1:0][6:0] data_read_pointer;
   logic [2:0][1:0][6:0] data_read_gray;
   logic [2:0][1:0][6:0] data_write_gray_sync;
+  logic [2:0][1:0][6:0] data_write_seen;
   logic [2:0][1:0][6:0] data_read_gray_sync;
   logic [1:0][6:0] data_read_address;
   logic [1:0] data_read_pending;
   logic [1:0][1:0] data_region_pending;
   logic [1:0][1:0][63:0] data_macro_data;
 
+  always_ff @(posedge fclk) begin
+    if (fclk_rst) begin
+      data_write_seen <= '0;
+    end else begin
+      for (int r = 0; r < 3; r++) begin
+        for (int h = 0; h < 2; h++) begin
+          data_write_seen[r][h] <= from_gray(2'(r), data_write_gray_sync[r][h]);
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       for (int h = 0; h < 2; h++) begin
-        data_available[r][h] = data_read_pointer[r][h] != from_gray(2'(r), data_write_gray_sync[r][h]);
+        data_available[r][h] = data_read_pointer[r][h] != data_write_seen[r][h];
       end
     end
     for (int h = 0; h < 2; h++) begin
@@ -375,8 +408,8 @@ module dll_rx_queue #(
       data_unread <= '0;
     end else begin
       for (int r = 0; r < 3; r++) begin
-        data_unread[r] <= {1'b0, half_difference(2'(r), from_gray(2'(r), data_write_gray_sync[r][0]), data_read_pointer[r][0])}
-                          + {1'b0, half_difference(2'(r), from_gray(2'(r), data_write_gray_sync[r][1]), data_read_pointer[r][1])};
+        data_unread[r] <= {1'b0, half_difference(2'(r), data_write_seen[r][0], data_read_pointer[r][0])}
+                          + {1'b0, half_difference(2'(r), data_write_seen[r][1], data_read_pointer[r][1])};
       end
     end
   end
@@ -430,10 +463,14 @@ module dll_rx_queue #(
   logic [2:0][7:0] hdr_freed;
   logic [2:0][11:0] data_freed;
 
-  always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      for (int h = 0; h < 2; h++) begin
-        data_read_seen[r][h] = from_gray(2'(r), data_read_gray_sync[r][h]);
+  always_ff @(posedge lclk) begin
+    if (lclk_rst) begin
+      data_read_seen <= '0;
+    end else begin
+      for (int r = 0; r < 3; r++) begin
+        for (int h = 0; h < 2; h++) begin
+          data_read_seen[r][h] <= from_gray(2'(r), data_read_gray_sync[r][h]);
+        end
       end
     end
   end

@@ -40,7 +40,8 @@ module dll_rx_seq #(
 
   // decide the fate of every TLP that ends in the block, oldest first
   logic [SLOTS-1:0] accept;
-  logic [11:0] accepted_count;
+  logic [11:0] seq_after;
+  logic [11:0] ack_after;
   logic [5:0] staged_count;
   logic cfg_taken;
   logic any_bad;
@@ -52,12 +53,47 @@ module dll_rx_seq #(
 
   assign active = link_state != LINK_INACTIVE;
 
+  // work out expected numbers and staging room for each count of earlier accepts
+  logic [SLOTS:0][11:0] expected_seq;
+  logic [SLOTS:0][11:0] last_seq;
+  logic [SLOTS-1:0] staging_room;
+
   always_comb begin
-    logic [11:0] expected;
-    logic [11:0] behind;
+    for (int k = 0; k <= SLOTS; k++) begin
+      expected_seq[k] = next_rcv_seq + 12'(k);
+      last_seq[k] = next_rcv_seq + 12'(k) - 12'd1;
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      staging_room[k] = staging_used + 6'(k) < 6'(STAGING_ENTRIES);
+    end
+  end
+
+  // compare every slot against every expected number in parallel
+  logic [SLOTS-1:0][SLOTS-1:0] seq_match;
+  logic [SLOTS-1:0][SLOTS-1:0] seq_behind;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        logic [11:0] behind;
+        behind = expected_seq[k] - tlp_seq[s];
+        seq_match[s][k] = behind == 12'd0;
+        seq_behind[s][k] = behind != 12'd0 && behind <= 12'd2048;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [SLOTS:0] accepted_before;
+    logic [SLOTS:0] staged_before;
+    logic match;
+    logic behind;
     logic room;
+    accepted_before = '0;
+    accepted_before[0] = 1'b1;
+    staged_before = '0;
+    staged_before[0] = 1'b1;
     accept = '0;
-    accepted_count = '0;
     staged_count = '0;
     cfg_taken = 1'b0;
     any_lcrc = 1'b0;
@@ -65,23 +101,24 @@ module dll_rx_seq #(
     any_overflow = 1'b0;
     any_duplicate = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      expected = next_rcv_seq + accepted_count;
-      behind = expected - tlp_seq[s];
-      room = tlp_cfg[s] ? (!cfg_busy && !cfg_taken) : (staging_used + staged_count < 6'(STAGING_ENTRIES));
+      match = |(seq_match[s] & accepted_before[SLOTS-1:0]);
+      behind = |(seq_behind[s] & accepted_before[SLOTS-1:0]);
+      room = tlp_cfg[s] ? (!cfg_busy && !cfg_taken) : |(staging_room & staged_before[SLOTS-1:0]);
       if (tlp_valid[s] && tlp_last[s] && active) begin
         if (!tlp_lcrc_ok[s]) begin
           any_lcrc = 1'b1;
-        end else if (behind == 12'd0 && room) begin
+        end else if (match && room) begin
           accept[s] = 1'b1;
-          accepted_count = accepted_count + 12'd1;
+          accepted_before = accepted_before << 1;
           if (tlp_cfg[s]) begin
             cfg_taken = 1'b1;
           end else begin
             staged_count = staged_count + 6'd1;
+            staged_before = staged_before << 1;
           end
-        end else if (behind == 12'd0) begin
+        end else if (match) begin
           any_overflow = 1'b1;
-        end else if (behind <= 12'd2048) begin
+        end else if (behind) begin
           any_duplicate = 1'b1;
         end else begin
           any_later = 1'b1;
@@ -89,6 +126,14 @@ module dll_rx_seq #(
       end
     end
     any_bad = any_lcrc | any_later | any_overflow | (tlp_framing & active);
+    seq_after = '0;
+    ack_after = '0;
+    for (int k = 0; k <= SLOTS; k++) begin
+      if (accepted_before[k]) begin
+        seq_after = expected_seq[k];
+        ack_after = last_seq[k];
+      end
+    end
   end
 
   // sequence number and staging occupancy
@@ -99,7 +144,7 @@ module dll_rx_seq #(
       cfg_busy <= 1'b0;
       tlp_accept <= '0;
     end else begin
-      next_rcv_seq <= active ? next_rcv_seq + accepted_count : '0;
+      next_rcv_seq <= active ? seq_after : '0;
       staging_used <= staging_used + staged_count - {4'd0, staging_release};
       cfg_busy <= (cfg_busy & ~cfg_release) | cfg_taken;
       tlp_accept <= accept;
@@ -160,7 +205,7 @@ module dll_rx_seq #(
     end else begin
       nak_request <= send_nak;
       ack_request <= ~send_nak & (ack_due | duplicate_ack);
-      ack_seq <= (active ? next_rcv_seq + accepted_count : 12'd0) - 12'd1;
+      ack_seq <= active ? ack_after : 12'hFFF;
       err_lcrc <= any_lcrc;
       err_seq <= any_later;
       err_overflow <= any_overflow;

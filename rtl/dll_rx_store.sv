@@ -71,7 +71,7 @@ module dll_rx_store #(
         logic signed [5:0] last_dword;
         logic signed [5:0] low;
         logic signed [5:0] high;
-        logic [3:0] position;
+        logic [1:0] offset;
         first_dword = phase - 6'sd4 + 6'(4 * c);
         last_dword = first_dword + 6'sd3;
         low = $signed({3'd0, tlp_low[s]});
@@ -81,9 +81,10 @@ module dll_rx_store #(
         end
         cut_valid[s][c] = tlp_valid[s] && first_dword >= start && last_dword >= low
                           && last_dword <= high && first_dword <= last_dword;
-        position = 4'($unsigned(first_dword + 6'sd3));
+        // unit c starts 4c to 4c+3 dwords into the extended word, so each dword is a 4-way select
+        offset = (start[1:0] == 2'd0) ? 2'd3 : start[1:0] - 2'd1;
         for (int m = 0; m < 4; m++) begin
-          cut_data[s][c][32*m +: 32] = extended[position[3:0] + 4'(m)];
+          cut_data[s][c][32*m +: 32] = extended[4 * c + m + int'(offset)];
         end
       end
     end
@@ -176,34 +177,45 @@ module dll_rx_store #(
   // rank of every kept unit within its region, counted in parallel
   logic [UNITS-1:0] lane_keep;
   logic [UNITS-1:0][1:0] lane_region;
-  logic [UNITS-1:0] lane_open;
   logic [UNITS-1:0][4:0] lane_rank;
   logic [3:0][4:0] region_count;
   logic [3:0][4:0] region_open_count;
   logic [2:0] commit_region;
 
+  // Units of one slot share its region and fate, so a rank is the slot's own offset plus the
+  // kept units of earlier slots in the region. The slot counts do not wait for the verdict.
+  logic [SLOTS-1:0] slot_kept;
+  logic [SLOTS-1:0][1:0] slot_units;
+  logic [UNITS-1:0][1:0] lane_offset;
+
   always_comb begin
+    for (int t = 0; t < SLOTS; t++) begin
+      slot_kept[t] = held_valid[t] & ~held_cfg[t] & ~ends_dropped[t];
+      slot_units[t] = 2'(held_unit_valid[t][0]) + 2'(held_unit_valid[t][1]) + 2'(held_unit_valid[t][2]);
+    end
     for (int l = 0; l < UNITS; l++) begin
       lane_keep[l] = keep_unit[l/3][l%3];
       lane_region[l] = held_class[l/3];
-      lane_open[l] = stays_open[l/3];
+      lane_offset[l] = '0;
+      for (int c = 0; c < l % 3; c++) begin
+        lane_offset[l] = lane_offset[l] + 2'(held_unit_valid[l/3][c]);
+      end
     end
     for (int l = 0; l < UNITS; l++) begin
-      logic [UNITS-1:0] earlier;
-      for (int m = 0; m < UNITS; m++) begin
-        earlier[m] = m < l && lane_keep[m] && lane_region[m] == lane_region[l];
+      lane_rank[l] = 5'(lane_offset[l]);
+      for (int t = 0; t < l / 3; t++) begin
+        if (slot_kept[t] && held_class[t] == held_class[l/3]) lane_rank[l] = lane_rank[l] + 5'(slot_units[t]);
       end
-      lane_rank[l] = 5'($countones(earlier));
     end
     for (int r = 0; r < 4; r++) begin
-      logic [UNITS-1:0] in_region;
-      logic [UNITS-1:0] open_in_region;
-      for (int l = 0; l < UNITS; l++) begin
-        in_region[l] = lane_keep[l] && lane_region[l] == 2'(r);
-        open_in_region[l] = in_region[l] && lane_open[l];
+      region_count[r] = '0;
+      region_open_count[r] = '0;
+      for (int t = 0; t < SLOTS; t++) begin
+        if (slot_kept[t] && held_class[t] == 2'(r)) begin
+          region_count[r] = region_count[r] + 5'(slot_units[t]);
+          if (stays_open[t]) region_open_count[r] = region_open_count[r] + 5'(slot_units[t]);
+        end
       end
-      region_count[r] = 5'($countones(in_region));
-      region_open_count[r] = 5'($countones(open_in_region));
     end
     for (int r = 0; r < 3; r++) begin
       commit_region[r] = 1'b0;
@@ -250,23 +262,35 @@ module dll_rx_store #(
   end
 
   // posted count for the ordering stamps
-  logic [8:0] posted_count;
+  // The count and its next values are kept in registers, so a stamp is a one-hot select.
+  logic [SLOTS:0][8:0] posted_count;
   logic [SLOTS-1:0][8:0] slot_stamp;
-  logic [8:0] posted_next;
+  logic [SLOTS:0][8:0] posted_next;
 
   always_comb begin
-    logic [8:0] running;
-    running = posted_count;
+    logic [SLOTS:0] posted_ahead;
+    posted_ahead = '0;
+    posted_ahead[0] = 1'b1;
     for (int s = 0; s < SLOTS; s++) begin
-      slot_stamp[s] = running;
-      if (ends_accepted[s] && !held_cfg[s] && held_class[s] == CLASS_P) running = running + 9'd1;
+      slot_stamp[s] = '0;
+      for (int k = 0; k <= SLOTS; k++) begin
+        if (posted_ahead[k]) slot_stamp[s] = posted_count[k];
+      end
+      if (ends_accepted[s] && !held_cfg[s] && held_class[s] == CLASS_P) posted_ahead = posted_ahead << 1;
     end
-    posted_next = running;
+    posted_next = posted_count;
+    for (int k = 0; k <= SLOTS; k++) begin
+      if (posted_ahead[k]) begin
+        for (int j = 0; j <= SLOTS; j++) begin
+          posted_next[j] = posted_count[0] + 9'(k + j);
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      posted_count <= '0;
+      for (int k = 0; k <= SLOTS; k++) posted_count[k] <= 9'(k);
     end else begin
       posted_count <= posted_next;
     end
@@ -296,21 +320,66 @@ module dll_rx_store #(
   logic [2:0] staged_count;
   logic [SLOTS-1:0][4:0] free_pick;
 
+  // The next free entries are also held one-hot, so that a load enable is an AND-OR of flops.
+  logic [SLOTS-1:0][31:0] free_pick_select;
+
+  logic [SLOTS-1:0][31:0] slot_select;
+
   always_comb begin
+    logic [SLOTS-1:0] staged_ahead;
+    staged_ahead = '0;
+    staged_ahead[0] = 1'b1;
     staged_count = '0;
     slot_entry = '0;
+    slot_select = '0;
     for (int s = 0; s < SLOTS; s++) begin
       slot_staged[s] = ends_accepted[s] & ~held_cfg[s];
+      for (int k = 0; k < SLOTS; k++) begin
+        if (staged_ahead[k]) begin
+          slot_entry[s] = free_pick[k];
+          slot_select[s] = slot_staged[s] ? free_pick_select[k] : '0;
+        end
+      end
       if (slot_staged[s]) begin
-        slot_entry[s] = free_pick[staged_count];
         staged_count = staged_count + 3'd1;
+        staged_ahead = staged_ahead << 1;
       end
     end
+  end
+
+  // register the staged headers before they load
+  // The entries and the class order take them one cycle later, so that a load is a one-hot select
+  // from flops and its wide fan-out starts at a register.
+  logic [SLOTS-1:0] write_staged;
+  logic [SLOTS-1:0][31:0] write_select;
+  logic [SLOTS-1:0][1:0] write_class;
+  logic [SLOTS-1:0][4:0] write_entry;
+  logic [SLOTS-1:0][127:0] write_hdr;
+  logic [SLOTS-1:0][8:0] write_stamp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_staged <= '0;
+      write_select <= '0;
+    end else begin
+      write_staged <= slot_staged;
+      write_select <= slot_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_class <= held_class;
+    write_entry <= slot_entry;
+    write_hdr <= held_hdr;
+    write_stamp <= slot_stamp;
+  end
+
+  always_comb begin
     entry_load = '0;
     entry_source = '0;
     for (int e = 0; e < STAGING_ENTRIES; e++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (slot_staged[s] && slot_entry[s] == 5'(e)) begin
+        if (write_select[s][e]) begin
           entry_load[e] = 1'b1;
           entry_source[e] = $clog2(SLOTS)'(s);
         end
@@ -324,10 +393,12 @@ module dll_rx_store #(
       free_head <= '0;
       free_tail <= 6'(STAGING_ENTRIES);
       for (int k = 0; k < SLOTS; k++) free_pick[k] <= 5'(k);
+      for (int k = 0; k < SLOTS; k++) free_pick_select[k] <= 32'd1 << k;
     end else begin
       logic [5:0] position;
       for (int k = 0; k < SLOTS; k++) begin
         free_pick[k] <= free_list[free_head[4:0] + 5'(staged_count) + 5'(k)];
+        free_pick_select[k] <= 32'd1 << free_list[free_head[4:0] + 5'(staged_count) + 5'(k)];
       end
       position = free_tail;
       for (int r = 0; r < 3; r++) begin
@@ -367,8 +438,8 @@ module dll_rx_store #(
     logic [8:0] stamp;
 
     always_ff @(posedge gated_clk) begin
-      hdr <= held_hdr[entry_source[e]];
-      stamp <= slot_stamp[entry_source[e]];
+      hdr <= write_hdr[entry_source[e]];
+      stamp <= write_stamp[entry_source[e]];
     end
 
     assign entry_hdr[e] = hdr;
@@ -380,8 +451,8 @@ module dll_rx_store #(
       logic [4:0] position;
       position = order_tail[r][4:0];
       for (int s = 0; s < SLOTS; s++) begin
-        if (slot_staged[s] && held_class[s] == 2'(r)) begin
-          order_entry[r][position] <= slot_entry[s];
+        if (write_staged[s] && write_class[s] == 2'(r)) begin
+          order_entry[r][position] <= write_entry[s];
           position = position + 5'd1;
         end
       end
@@ -397,7 +468,7 @@ module dll_rx_store #(
         logic [5:0] pushes;
         pushes = '0;
         for (int s = 0; s < SLOTS; s++) begin
-          if (slot_staged[s] && held_class[s] == 2'(r)) pushes = pushes + 6'd1;
+          if (write_staged[s] && write_class[s] == 2'(r)) pushes = pushes + 6'd1;
         end
         order_tail[r] <= order_tail[r] + pushes;
         order_head[r] <= order_head[r] + {5'd0, order_pop[r]};
@@ -406,28 +477,36 @@ module dll_rx_store #(
   end
 
   // move one header per class into its queue
+  // The popped entry number is registered before the entry is read. The entry is freed at the pop,
+  // and it cannot be loaded again within three cycles, so the read a cycle later is safe.
+  logic [2:0] read_valid;
+  logic [2:0][4:0] read_entry;
+
   always_comb begin
     entry_free = '0;
     for (int r = 0; r < 3; r++) begin
       order_pop[r] = order_head[r] != order_tail[r]
-                     && ({1'b0, hdr_count[r]} + {7'd0, hdr_write[r]}) < 8'd64;
+                     && ({1'b0, hdr_count[r]} + {7'd0, hdr_write[r]} + {7'd0, read_valid[r]}) < 8'd64;
       if (order_pop[r]) entry_free[order_entry[r][order_head[r][4:0]]] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 3; r++) begin
-      hdr_write_data[r] <= entry_hdr[order_entry[r][order_head[r][4:0]]];
-      hdr_write_stamp[r] <= entry_stamp[order_entry[r][order_head[r][4:0]]];
+      read_entry[r] <= order_entry[r][order_head[r][4:0]];
+      hdr_write_data[r] <= entry_hdr[read_entry[r]];
+      hdr_write_stamp[r] <= entry_stamp[read_entry[r]];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      read_valid <= '0;
       hdr_write <= '0;
       staging_release <= '0;
     end else begin
-      hdr_write <= order_pop;
+      read_valid <= order_pop;
+      hdr_write <= read_valid;
       staging_release <= 2'(order_pop[0]) + 2'(order_pop[1]) + 2'(order_pop[2]);
     end
   end
@@ -481,7 +560,8 @@ module dll_rx_store #(
     if (rst) begin
       rx_queues_empty <= 1'b1;
     end else begin
-      rx_queues_empty <= queues_empty && entry_busy == '0 && hdr_write == '0 && !open_active;
+      rx_queues_empty <= queues_empty && entry_busy == '0 && write_staged == '0 && read_valid == '0 && hdr_write == '0
+                         && !open_active;
     end
   end
 

@@ -53,6 +53,7 @@ for starts in 2 1 3; do
     done
   done
   run "$starts" overflow 1 np-stall
+  run "$starts" burst 1 np-stall
   run "$starts" mixed 2 random +reset_at=150
   run "$starts" mixed 3 random +link_down_at=120
 done

@@ -69,6 +69,22 @@ def main():
     delivered, problems = rebuild(lines)
     failures = list(problems)
 
+    # check that every credit of a delivered TLP comes back through the read pointers
+    end = [line for line in lines if line.startswith("END")]
+    if end:
+        fields = dict(item.split("=") for item in end[0].split()[2:])
+        hdr_freed = int(fields["hdr_freed"], 16)
+        data_freed = int(fields["data_freed"], 16)
+        for c in range(3):
+            tlps = [t for t in delivered if t["class"] == c]
+            want_hdr = len(tlps) % 256
+            want_data = sum((t["length"] + 3) // 4 for t in tlps) % 4096
+            got_hdr = (hdr_freed >> (8 * c)) & 0xFF
+            got_data = (data_freed >> (12 * c)) & 0xFFF
+            if (got_hdr, got_data) != (want_hdr, want_data):
+                failures.append(f"class {c}: {got_hdr} header and {got_data} data credits freed, "
+                                f"expected {want_hdr} and {want_data}")
+
     # before a reset every class delivered an intact prefix of its TLPs
     if early:
         before, early_problems = rebuild(early)

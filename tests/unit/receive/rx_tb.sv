@@ -153,6 +153,7 @@ module rx_tb #(
   logic [2:0][1:0][6:0] last_data_read_gray;
   int skid_peak = 0;
   int staging_peak = 0;
+  int counted_peak = 0;
 
   function automatic int ones(logic [6:0] value);
     return $countones(value);
@@ -171,6 +172,7 @@ module rx_tb #(
       if ($countones(dut.u_queue.skid_full[h]) > skid_peak) skid_peak = $countones(dut.u_queue.skid_full[h]);
     end
     if ($countones(dut.u_store.entry_busy) > staging_peak) staging_peak = $countones(dut.u_store.entry_busy);
+    if (int'(dut.u_seq.staging_used) > counted_peak) counted_peak = int'(dut.u_seq.staging_used);
   end
 
   always @(posedge fclk) begin
@@ -244,17 +246,17 @@ module rx_tb #(
   end
 
   // drive the readies and check the advance rule
-  logic [2:0][2:0] ready_history = '0;
+  logic [1:0][2:0] ready_history = '0;
 
   always @(posedge fclk) begin
     fcycle <= fcycle + 1;
     fab_rx_ready <= fclk_rst ? 3'd0 : readies[fcycle][2:0];
-    ready_history <= {ready_history[1:0], fab_rx_ready};
+    ready_history <= {ready_history[0], fab_rx_ready};
     if (fab_rx_valid) begin
       $display("BEAT %0t %0d %0d %01x %01x %064x %064x", $time, fab_rx_sop, fab_rx_eop, fab_rx_eop_dw,
                fab_rx_class, fab_rx_hdr, fab_rx_data);
       for (int i = 0; i < 2; i++) begin
-        if (fab_rx_sop[i] && !ready_history[2][fab_rx_class[2*i +: 2]]) begin
+        if (fab_rx_sop[i] && !ready_history[1][fab_rx_class[2*i +: 2]]) begin
           $display("READY_VIOLATION %0t class %0d", $time, fab_rx_class[2*i +: 2]);
         end
       end
@@ -266,7 +268,7 @@ module rx_tb #(
     #1;
     if (!$value$plusargs("cycles=%d", limit)) limit = 5000;
     repeat (limit) @(posedge lclk);
-    $display("SKID_PEAK %0d STAGING_PEAK %0d", skid_peak, staging_peak);
+    $display("SKID_PEAK %0d STAGING_PEAK %0d COUNTED_PEAK %0d", skid_peak, staging_peak, counted_peak);
     $display("END %0t empty=%0d hdr_freed=%06x data_freed=%09x", $time, rx_queues_empty, rx_hdr_freed, rx_data_freed);
     $finish;
   end
