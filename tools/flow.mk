@@ -1,0 +1,69 @@
+# Tool rules
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+EQUIVALENCE := eqcheck
+
+# laypnr stops where a run would drop or guess something, with the run's checks in a record
+ROUTER_RUN = FLOW_STAGE=$(1) FLOW_HOOK=tools/router_checks.tcl \
+  $(ROUTER) --no-guess --run-record $(FLOW_DIR)/$(1).record.json -exit flow/$(1).tcl
+
+$(FLOW_DIR)/1_synth.v: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) | $(FLOW_DIR)
+	@echo "synthesis: MAX_STARTS=$(MAX_STARTS), $(THREADS) threads"
+	SYNTH_TOP=sokolov_dll SYNTH_NETLIST=$@.tmp SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_STAGES=$(FLOW_DIR)/1_stages MAX_STARTS=$(MAX_STARTS) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(SYNTHESIS) tools/synth.tcl > $(FLOW_DIR)/1_synth.log 2>&1 || (tail -30 $(FLOW_DIR)/1_synth.log; exit 1)
+	@grep -E "^(area|wns|tns)" $(FLOW_DIR)/1_synth.log
+	mv $@.tmp $@
+
+# Cell counts per unit, with every module kept apart
+$(FLOW_DIR)/units_$(MAX_STARTS).txt: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) | $(FLOW_DIR)
+	SYNTH_TOP=sokolov_dll SYNTH_NETLIST=$(FLOW_DIR)/units_$(MAX_STARTS).v SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_STAGES=$(FLOW_DIR)/units_$(MAX_STARTS)_stages SYNTH_KEEP_UNITS=1 MAX_STARTS=$(MAX_STARTS) THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTHESIS) tools/synth.tcl > $@.log 2>&1 || (tail -30 $@.log; exit 1)
+	python3 tools/unit_cells.py $@.log > $@
+	cat $@
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILES)
+	@echo "floorplan: $(FLOW_DIR)"
+	NETLIST=$< SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call ROUTER_RUN,floorplan) > $(FLOW_DIR)/2_floorplan.log 2>&1 || (tail -30 $(FLOW_DIR)/2_floorplan.log; exit 1)
+	@grep -E "^(floorplan|scan):" $(FLOW_DIR)/2_floorplan.log
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tcl
+	@echo "place: $(FLOW_DIR)"
+	SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call ROUTER_RUN,place) > $(FLOW_DIR)/3_place.log 2>&1 || (tail -30 $(FLOW_DIR)/3_place.log; exit 1)
+	@grep -E "^(place|scan):" $(FLOW_DIR)/3_place.log
+
+$(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/timing_%.txt: $(FLOW_DIR)/3_place.odb flow/report.tcl $(SDC_FILES)
+	SDC=constraints/$*.sdc MODE=$* FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(ROUTER) -exit flow/report.tcl > $@.log 2>&1 || (tail -30 $@.log; exit 1)
+	sed -n '/^mode /,/^worst failing/p;/^worst failing/,/^$$/p' $@.log > $@
+	cat $@
+
+# Equivalence of the placed, scan-stitched netlist with the RTL. The checker
+# refuses linked paths and inputs in its working folder, so it runs in the
+# real build folder with its inputs one level down.
+EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+EQ_MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+$(FLOW_DIR)/equivalence.pass: $(FLOW_DIR)/3_place.v $(RTL_FILES) tools/eqcheck.yaml.in
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	@echo "equivalence: reference from the RTL"
+	cd $(EQ_DIR) && $(SYNTHESIS) ref --top sokolov_dll $(foreach lib,$(EQ_LIBS) $(EQ_MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o in/ref.v $(foreach file,$(RTL_FILES),$(abspath $(file))) > ref.log 2>&1 || (tail -20 ref.log; exit 1)
+	python3 tools/drop_ports.py scan_out < $(FLOW_DIR)/3_place.v > $(EQ_DIR)/in/placed.v
+	cp -r $(FLOW_DIR)/1_stages $(EQ_DIR)/in/stages
+	sed -e 's|@LIBS@|$(foreach lib,$(EQ_LIBS) $(EQ_MACRO_LIBS),"$(lib)", )|; s|, \]|]|' \
+	    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	@echo "equivalence: placed netlist against the RTL"
+	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
+	touch $@
+
+.PHONY: eqcheck
+eqcheck: equivalence
