@@ -1,0 +1,64 @@
+# Sokolov-DLL build
+
+FLOW_DIR ?= build/flow
+SIGNOFF_DIR ?= build/signoff_ci
+THREADS ?= 6
+MAX_STARTS ?= 2
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CONFIG := signoff/sokolov_dll.toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.PHONY: all synth units floorplan place timing equivalence early check-floorplan lock-bench ci clean picture
+
+all: place
+
+$(FLOW_DIR):
+	mkdir -p $@
+
+synth: $(FLOW_DIR)/1_synth.v
+
+units: $(FLOW_DIR)/units_$(MAX_STARTS).txt
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+place: $(FLOW_DIR)/3_place.odb
+
+timing: $(FLOW_DIR)/timing_func.txt $(FLOW_DIR)/timing_capture.txt
+
+equivalence: $(FLOW_DIR)/equivalence.pass
+
+early: $(FLOW_DIR)/3_place.def
+	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_DIR)/3_place.def
+
+check-floorplan: $(FLOW_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --floorplan-def $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl
+
+lock-bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)
+
+# What CI runs on every landing. The equivalence check and the early sign-off
+# run side by side, since together they take most of the time.
+ci:
+	@test -n "$(RTL_FILES)" || (echo "ci: design.json lists no RTL files"; exit 1)
+	$(MAKE) lock-bench
+	$(MAKE) place
+	$(MAKE) timing
+	$(MAKE) check-floorplan
+	$(MAKE) -j2 equivalence early
+
+clean:
+	rm -rf $(FLOW_DIR) $(SIGNOFF_DIR)
+
+include tools/flow.mk
+-include model/model.mk
+-include tools/sim.mk
+-include tools/bench.mk
+
+# Picture of the placed layout
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+
+picture: $(FLOW_DIR)/3_place.png
