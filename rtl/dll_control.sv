@@ -89,8 +89,8 @@ module dll_control #(
   logic [23:0] fc_rx_hdr;
   logic [35:0] fc_rx_data;
   logic err_dllp_crc;
-  logic [14:0] replay_free_ptr;
-  logic [11:0] replay_acked_seq;
+  logic [14:0] replay_free_next;
+  logic [11:0] replay_acked_next;
   logic [11:0] granted_seq;
   logic [1:0] replay_num;
   logic evt_replay;
@@ -161,8 +161,8 @@ module dll_control #(
     .ack_is_nak       (ack_is_nak),
     .ack_seq          (ack_seq),
     .granted_seq      (granted_seq),
-    .replay_free_ptr  (replay_free_ptr),
-    .replay_acked_seq (replay_acked_seq),
+    .replay_free_next (replay_free_next),
+    .replay_acked_next (replay_acked_next),
     .replay_active    (replay_active),
     .replay_num       (replay_num),
     .pipe_retrain_req (pipe_retrain_req),
@@ -179,8 +179,8 @@ module dll_control #(
     .gate_req_data     (gate_req_data),
     .gate_req_bytes    (gate_req_bytes),
     .gate_grant        (gate_grant),
-    .replay_free_ptr   (replay_free_ptr),
-    .replay_acked_seq  (replay_acked_seq),
+    .replay_free_next  (replay_free_next),
+    .replay_acked_next (replay_acked_next),
     .replay_active     (replay_active),
     .granted_seq       (granted_seq),
     .fc_rx_valid       (fc_rx_valid),

@@ -12,8 +12,8 @@ module dll_credit
   input  logic [9:0]  gate_req_data,
   input  logic [17:0] gate_req_bytes,
   output logic [1:0]  gate_grant,
-  input  logic [14:0] replay_free_ptr,
-  input  logic [11:0] replay_acked_seq,
+  input  logic [14:0] replay_free_next,
+  input  logic [11:0] replay_acked_next,
   input  logic        replay_active,
   output logic [11:0] granted_seq,
 
@@ -127,129 +127,198 @@ module dll_credit
 
   logic [1:0] class0;
   logic [1:0] class1;
-  logic [11:0] data0;
-  logic [11:0] data1;
-  logic [14:0] bytes0;
-  logic [14:0] bytes1;
+  logic [4:0] data0;
+  logic [4:0] data1;
+  logic [8:0] bytes0;
+  logic [8:0] bytes1;
 
   assign class0 = gate_req_class[1:0];
   assign class1 = gate_req_class[3:2];
-  assign data0 = 12'(gate_req_data[4:0]);
-  assign data1 = 12'(gate_req_data[9:5]);
-  assign bytes0 = 15'(gate_req_bytes[8:0]);
-  assign bytes1 = 15'(gate_req_bytes[17:9]);
+  assign data0 = gate_req_data[4:0];
+  assign data1 = gate_req_data[9:5];
+  assign bytes0 = gate_req_bytes[8:0];
+  assign bytes1 = gate_req_bytes[17:9];
 
-  // credit checks for every class in parallel
-  // A compliant partner never leaves more than 128 headers or 2048 data credits available, and a
-  // request needs fewer than 64 data credits, so the compares need only the low bits and a nonzero test.
-  logic [5:0] data_pair;
+  // Everything the gate needs from its own state is prepared a cycle ahead, for
+  // each grant outcome, so that only compares against the request remain in the
+  // grant path. A compliant partner never leaves more than 128 headers or 2048
+  // data credits available and a request needs fewer than 64 data credits, so
+  // the rooms are clipped to small widths.
+  logic [2:0] hdr_one;
+  logic [2:0] hdr_two;
+  logic [5:0] data_room [3];
+  logic [6:0] space_room;
+  logic count_one;
+  logic count_two;
 
-  assign data_pair = 6'(data0) + 6'(data1);
-
-  logic [3:0] hdr_one;
-  logic [3:0] hdr_two;
-  logic [3:0] data_first;
-  logic [3:0] data_second;
-  logic [3:0] data_both;
+  // decode the classes
+  logic [2:0] select0;
+  logic [2:0] select1;
+  logic same_class;
 
   always_comb begin
-    hdr_one[3] = 1'b0;
-    hdr_two[3] = 1'b0;
-    data_first[3] = 1'b0;
-    data_second[3] = 1'b0;
-    data_both[3] = 1'b0;
     for (int index = 0; index < 3; index++) begin
-      logic data_large;
-      data_large = avail_data[index][11:6] != 6'd0;
-      hdr_one[index] = infinite_hdr[index] || avail_hdr[index] != 8'd0;
-      hdr_two[index] = infinite_hdr[index] || avail_hdr[index][7:1] != 7'd0;
-      data_first[index] = infinite_data[index] || data_large || avail_data[index][5:0] >= 6'(data0);
-      data_second[index] = infinite_data[index] || data_large || avail_data[index][5:0] >= 6'(data1);
-      data_both[index] = infinite_data[index] || data_large || avail_data[index][5:0] >= data_pair;
+      select0[index] = class0 == index[1:0];
+      select1[index] = class1 == index[1:0];
     end
   end
 
-  // replay space, used bytes never above 16384
-  logic [14:0] space_limit;
-  logic [14:0] space_first;
-  logic [14:0] space_both;
-  logic [11:0] count_first;
-  logic [11:0] count_both;
+  assign same_class = class0 == class1;
 
-  assign space_limit = {~replay_free_ptr[14], replay_free_ptr[13:0]};
-  assign space_first = space_limit - grant_ptr - bytes0;
-  assign space_both = space_limit - grant_ptr - bytes0 - bytes1;
+  // compare every class in parallel
+  logic [2:0] fit_first;
+  logic [2:0] fit_alone;
+  logic [2:0] fit_both;
 
-  // outstanding TLPs never above 256
-  assign count_first = replay_acked_seq + 12'd256 - next_seq;
-  assign count_both = replay_acked_seq + 12'd255 - next_seq;
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      fit_first[index] = hdr_one[index] && data_room[index] >= 6'(data0);
+      fit_alone[index] = hdr_one[index] && data_room[index] >= 6'(data1);
+      fit_both[index] = hdr_two[index] && 7'(data_room[index]) >= 7'(data0) + 7'(data1);
+    end
+  end
+
+  // replay space
+  logic space_first;
+  logic space_both;
+
+  // Replay bytes are whole 8-byte words, so the space is compared in words.
+  assign space_first = space_room >= 7'(bytes0[8:3]);
+  assign space_both = space_room >= 7'(bytes0[8:3]) + 7'(bytes1[8:3]);
 
   // decide
   logic open;
-  logic fit_first;
-  logic fit_second;
-  logic same_class;
+  logic credit_first;
+  logic credit_second;
 
   assign open = link_state == LINK_ACTIVE && !replay_active;
-  assign same_class = class0 == class1;
-  assign fit_first = hdr_one[class0] && data_first[class0];
-  assign fit_second = same_class ? hdr_two[class1] && data_both[class1]
-                                 : hdr_one[class1] && data_second[class1];
+  assign credit_first = |(select0 & fit_first);
+  assign credit_second = same_class ? |(select1 & fit_both) : |(select1 & fit_alone);
 
-  assign gate_grant[0] = open && gate_req_valid[0] && fit_first && space_first < 15'd16384
-                         && count_first < 12'd2048;
-  assign gate_grant[1] = gate_grant[0] && gate_req_valid[1] && fit_second && space_both < 15'd16384
-                         && count_both < 12'd2048;
+  assign gate_grant[0] = open && gate_req_valid[0] && credit_first && space_first && count_one;
+  assign gate_grant[1] = open && gate_req_valid[0] && credit_first && space_first && count_one
+                         && gate_req_valid[1] && credit_second && space_both && count_two;
 
-  // update counters in the same cycle
+  // Counters are updated from candidates for every outcome, built beside the
+  // grant, so the grant only drives the final selects.
+  logic [2:0] take_first;
+  logic [2:0] take_second;
+
+  assign take_first = gate_grant[0] ? select0 : 3'b000;
+  assign take_second = gate_grant[1] ? select1 : 3'b000;
+
+  // pointer and sequence candidates
+  logic [14:0] ptr_one;
+  logic [14:0] ptr_two;
+
+  assign ptr_one = grant_ptr + 15'(bytes0);
+  assign ptr_two = grant_ptr + 15'(bytes0) + 15'(bytes1);
+
   always_ff @(posedge clk) begin
     if (rst || inactive) begin
       grant_ptr <= '0;
       next_seq <= '0;
       granted_seq <= 12'hFFF;
     end else if (gate_grant[1]) begin
-      grant_ptr <= grant_ptr + bytes0 + bytes1;
+      grant_ptr <= ptr_two;
       next_seq <= next_seq + 12'd2;
       granted_seq <= next_seq + 12'd1;
     end else if (gate_grant[0]) begin
-      grant_ptr <= grant_ptr + bytes0;
+      grant_ptr <= ptr_one;
       next_seq <= next_seq + 12'd1;
       granted_seq <= next_seq;
     end
   end
 
+  // replay space for the next cycle, used bytes never above 16384
+  logic [14:0] space_base;
+  logic [14:0] space_next [3];
+  logic [6:0] room_next [3];
+
+  assign space_base = {~replay_free_next[14], replay_free_next[13:0]};
+  assign space_next[0] = space_base - grant_ptr;
+  assign space_next[1] = space_base - ptr_one;
+  assign space_next[2] = space_base - ptr_two;
+
+  always_comb begin
+    for (int outcome = 0; outcome < 3; outcome++) begin
+      room_next[outcome] = space_next[outcome][14:3] >= 12'd127 ? 7'd127 : space_next[outcome][9:3];
+    end
+  end
+
+  // outstanding TLPs for the next cycle, never above 256
+  logic [11:0] room_seq [3];
+  logic [2:0] count_one_next;
+  logic [2:0] count_two_next;
+
+  always_comb begin
+    for (int outcome = 0; outcome < 3; outcome++) begin
+      room_seq[outcome] = replay_acked_next + 12'd256 - next_seq - 12'(outcome);
+      count_one_next[outcome] = room_seq[outcome] < 12'd2048;
+      count_two_next[outcome] = room_seq[outcome] - 12'd1 < 12'd2048;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || inactive) begin
+      space_room <= 7'd127;
+      count_one <= 1'b1;
+      count_two <= 1'b1;
+    end else if (gate_grant[1]) begin
+      space_room <= room_next[2];
+      count_one <= count_one_next[2];
+      count_two <= count_two_next[2];
+    end else if (gate_grant[0]) begin
+      space_room <= room_next[1];
+      count_one <= count_one_next[1];
+      count_two <= count_two_next[1];
+    end else begin
+      space_room <= room_next[0];
+      count_one <= count_one_next[0];
+      count_two <= count_two_next[0];
+    end
+  end
+
+  // credit candidates per class: none, request 0, request 1 or both taken
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
-      logic take0;
-      logic take1;
       logic [7:0] hdr_base;
       logic [11:0] data_base;
-      take0 = gate_grant[0] && class0 == index[1:0];
-      take1 = gate_grant[1] && class1 == index[1:0];
+      logic [7:0] hdr_next [3];
+      logic [2:0] one_next;
+      logic [2:0] two_next;
+      logic [11:0] data_next [4];
+      logic [5:0] room [4];
+      logic [1:0] hdr_pick;
+      logic [1:0] data_pick;
       hdr_base = avail_hdr[index] + delta_hdr[index];
       data_base = avail_data[index] + delta_data[index];
+      for (int taken = 0; taken < 3; taken++) begin
+        hdr_next[taken] = hdr_base - 8'(taken);
+        one_next[taken] = infinite_hdr[index] || hdr_next[taken] != 8'd0;
+        two_next[taken] = infinite_hdr[index] || hdr_next[taken][7:1] != 7'd0;
+      end
+      data_next[0] = data_base;
+      data_next[1] = data_base - 12'(data0);
+      data_next[2] = data_base - 12'(data1);
+      data_next[3] = data_base - 12'(data0) - 12'(data1);
+      for (int outcome = 0; outcome < 4; outcome++) begin
+        room[outcome] = infinite_data[index] || data_next[outcome][11:6] != 6'd0 ? 6'd63 : data_next[outcome][5:0];
+      end
+      data_pick = {take_second[index], take_first[index]};
+      hdr_pick = 2'(take_first[index]) + 2'(take_second[index]);
       if (rst || inactive) begin
         avail_hdr[index] <= '0;
         avail_data[index] <= '0;
+        hdr_one[index] <= 1'b0;
+        hdr_two[index] <= 1'b0;
+        data_room[index] <= '0;
       end else begin
-        case ({take1, take0})
-          2'b01: begin
-            avail_hdr[index] <= hdr_base - 8'd1;
-            avail_data[index] <= data_base - data0;
-          end
-          2'b10: begin
-            avail_hdr[index] <= hdr_base - 8'd1;
-            avail_data[index] <= data_base - data1;
-          end
-          2'b11: begin
-            avail_hdr[index] <= hdr_base - 8'd2;
-            avail_data[index] <= data_base - data0 - data1;
-          end
-          default: begin
-            avail_hdr[index] <= hdr_base;
-            avail_data[index] <= data_base;
-          end
-        endcase
+        avail_hdr[index] <= hdr_next[hdr_pick];
+        avail_data[index] <= data_next[data_pick];
+        hdr_one[index] <= one_next[hdr_pick];
+        hdr_two[index] <= two_next[hdr_pick];
+        data_room[index] <= room[data_pick];
       end
     end
   end

@@ -67,9 +67,9 @@ module dll_lcrc #(
   // stage 2: window reduced to 32 bits
   logic                         stage2_valid;
   logic [ENGINES-1:0]           stage2_seg_valid;
-  logic                         stage2_first;
   logic [ENGINES-1:0]           stage2_seg_last;
-  logic [2:0]                   stage2_dwords;
+  logic [7:0]                   stage2_advance;
+  logic [ENGINES:0]             stage2_keep;
   logic [31:0]                  stage2_part [ENGINES];
 
   // stage 3: running state
@@ -148,35 +148,43 @@ module dll_lcrc #(
     end
   end
 
+  // Decode the fold ahead of stage 3: a one-hot advance length, all zero when
+  // piece 0 starts a TLP, and a one-hot pick of the piece that leaves the
+  // carried state (the highest valid one, or the carry itself).
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
       stage2_seg_valid <= stage1_seg_valid;
-      stage2_first <= stage1_first;
       stage2_seg_last <= stage1_seg_last;
-      stage2_dwords <= stage1_dwords;
+      for (int length = 0; length < 8; length++) begin
+        stage2_advance[length] <= !stage1_first && stage1_dwords == 3'(length);
+      end
+      stage2_keep <= '0;
+      stage2_keep[ENGINES] <= stage1_seg_valid == '0;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (stage1_seg_valid[engine]) begin
+          stage2_keep <= '0;
+          stage2_keep[engine] <= 1'b1;
+        end
+      end
     end
   end
 
   // advance the carried state over piece 0
   always_comb begin
     advanced = '0;
-    for (int row = 0; row < 32; row++) begin
-      advanced[row] = ^(carry & ADVANCE_ROWS[(32*stage2_dwords+row)*32 +: 32]);
+    for (int length = 0; length < 8; length++) begin
+      for (int row = 0; row < 32; row++) begin
+        advanced[row] = advanced[row] | (stage2_advance[length] && ^(carry & ADVANCE_ROWS[(32*length+row)*32 +: 32]));
+      end
     end
   end
 
   // fold the state into each piece
   always_comb begin
-    carry_next = carry;
+    carry_next = stage2_keep[ENGINES] ? carry : '0;
     for (int engine = 0; engine < ENGINES; engine++) begin
-      if (engine == 0 && !stage2_first) begin
-        raw[engine] = advanced ^ stage2_part[engine];
-      end else begin
-        raw[engine] = stage2_part[engine];
-      end
-      if (stage2_seg_valid[engine]) begin
-        carry_next = raw[engine];
-      end
+      raw[engine] = engine == 0 ? advanced ^ stage2_part[engine] : stage2_part[engine];
+      carry_next = carry_next | (stage2_keep[engine] ? raw[engine] : '0);
     end
   end
 

@@ -40,8 +40,8 @@ module dll_replay
 
   // to the gate
   input  logic [11:0]  granted_seq,
-  output logic [14:0]  replay_free_ptr,
-  output logic [11:0]  replay_acked_seq,
+  output logic [14:0]  replay_free_next,
+  output logic [11:0]  replay_acked_next,
   output logic         replay_active,
   output logic [1:0]   replay_num,
 
@@ -223,8 +223,10 @@ module dll_replay
     end
   end
 
-  assign replay_free_ptr = {free_word, 3'b000};
-  assign replay_acked_seq = acked_seq;
+  // The gate prepares its limits a cycle ahead, so it takes the values that
+  // these registers will hold in the next cycle.
+  assign replay_free_next = {advance ? entry_end : free_word, 3'b000};
+  assign replay_acked_next = acked_after;
 
   // replay state
   typedef enum logic [1:0] {

@@ -152,6 +152,7 @@ module dll_replay_read (
   logic [2:0] out_count;
   logic [2:0] beats_inflight;
   logic launch;
+  logic out_pop;
   logic [11:0] source_seq;
   logic [10:0] window;
   logic [6:0] remaining;
@@ -162,8 +163,11 @@ module dll_replay_read (
   assign remaining = current_valid ? current_remaining : head_dwords;
   assign beat_last = remaining <= 7'd8;
 
-  // a TLP already purged by an Ack is skipped at its start, never cut
-  assign launch = !write_pending && out_count + beats_inflight < 3'(DEPTH)
+  // A beat popped in this cycle frees its entry for a launch in the same cycle.
+  // A launch reaches the output queue four cycles later, so four entries carry
+  // one beat per cycle and a replayed TLP never pauses on rtx. A TLP already
+  // purged by an Ack is skipped at its start, never cut.
+  assign launch = !write_pending && out_count + beats_inflight < 3'(DEPTH) + 3'(out_pop)
                  && (current_valid || (head_valid && !head_purged));
   assign queue_pop = !current_valid && head_valid && (head_purged || launch);
 
@@ -263,7 +267,6 @@ module dll_replay_read (
                                   : bank_q[64*lcrc_bank+16 +: 32];
 
   // output queue, its head always in entry 0 so that rtx comes straight from registers
-  logic out_pop;
   logic [1:0] out_target;
   logic [304:0] out_new;
   logic [304:0] out_entry [DEPTH+1];

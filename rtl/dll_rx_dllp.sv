@@ -35,47 +35,53 @@ module dll_rx_dllp
     return ~crc;
   endfunction
 
-  logic [MAX_STARTS-1:0] crc_ok;
-  logic [MAX_STARTS-1:0] is_ack;
-  logic [MAX_STARTS-1:0] is_nak;
-  logic [MAX_STARTS-1:0] is_fc;
-  logic [7:0] type_byte [MAX_STARTS];
-  logic [11:0] dllp_seq [MAX_STARTS];
-  logic [7:0] dllp_hdr [MAX_STARTS];
-  logic [11:0] dllp_data [MAX_STARTS];
+  // Cycle 3 only forms the CRC syndrome of every candidate and registers it with
+  // the candidate, because the located bytes arrive late. The syndrome is tested
+  // and the DLLPs are decoded from registers in cycle 4.
+  logic [MAX_STARTS-1:0] found_held;
+  logic [31:0] content_held [MAX_STARTS];
+  logic [15:0] syndrome_held [MAX_STARTS];
+  logic link_up_held;
 
-  // check and classify every candidate
-  always_comb begin
-    for (int slot = 0; slot < MAX_STARTS; slot++) begin
-      type_byte[slot] = dllp_bytes[48*slot +: 8];
-      crc_ok[slot] = dllp_crc(dllp_bytes[48*slot +: 32]) == dllp_bytes[48*slot+32 +: 16];
-      is_ack[slot] = dllp_found[slot] && type_byte[slot] == DLLP_ACK;
-      is_nak[slot] = dllp_found[slot] && type_byte[slot] == DLLP_NAK;
-      is_fc[slot] = dllp_found[slot] && type_byte[slot][7:6] != 2'b00 && type_byte[slot][3:0] == 4'h0
-                    && type_byte[slot][5:4] != 2'b11;
-      dllp_seq[slot] = {dllp_bytes[48*slot+16 +: 4], dllp_bytes[48*slot+24 +: 8]};
-      dllp_hdr[slot] = {dllp_bytes[48*slot+8 +: 6], dllp_bytes[48*slot+22 +: 2]};
-      dllp_data[slot] = {dllp_bytes[48*slot+16 +: 4], dllp_bytes[48*slot+24 +: 8]};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      found_held <= '0;
+      link_up_held <= 1'b0;
+    end else begin
+      found_held <= dllp_found;
+      link_up_held <= link_state != LINK_INACTIVE;
     end
   end
 
-  // pick the last Ack or Nak of the block for the seq map, ahead of the CRC result
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < MAX_STARTS; slot++) begin
+      content_held[slot] <= dllp_bytes[48*slot +: 32];
+      syndrome_held[slot] <= dllp_crc(dllp_bytes[48*slot +: 32]) ^ dllp_bytes[48*slot+32 +: 16];
+    end
+  end
+
+  // pick the last Ack or Nak of the block for the seq map, ahead of the CRC
+  logic [MAX_STARTS-1:0] is_ack_nak;
   logic lookup_found;
   logic [11:0] lookup_seq;
   logic lookup_nak;
-  logic lookup_crc_ok;
+  logic [MAX_STARTS-1:0] lookup_slot;
 
   always_comb begin
     lookup_found = 1'b0;
     lookup_seq = '0;
     lookup_nak = 1'b0;
-    lookup_crc_ok = 1'b0;
+    lookup_slot = '0;
     for (int slot = 0; slot < MAX_STARTS; slot++) begin
-      if (is_ack[slot] || is_nak[slot]) begin
+      logic [7:0] type_byte;
+      type_byte = dllp_bytes[48*slot +: 8];
+      is_ack_nak[slot] = dllp_found[slot] && (type_byte == DLLP_ACK || type_byte == DLLP_NAK);
+      if (is_ack_nak[slot]) begin
         lookup_found = 1'b1;
-        lookup_seq = dllp_seq[slot];
-        lookup_nak = is_nak[slot];
-        lookup_crc_ok = crc_ok[slot];
+        lookup_seq = {dllp_bytes[48*slot+16 +: 4], dllp_bytes[48*slot+24 +: 8]};
+        lookup_nak = type_byte == DLLP_NAK;
+        lookup_slot = '0;
+        lookup_slot[slot] = 1'b1;
       end
     end
   end
@@ -83,79 +89,68 @@ module dll_rx_dllp
   assign ack_lookup_valid = lookup_found;
   assign ack_lookup_index = lookup_seq[7:0];
 
-  // register the Ack or Nak, dropped on a bad CRC
+  // register the Ack or Nak
+  logic ack_found;
+  logic [MAX_STARTS-1:0] ack_slot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack_valid <= 1'b0;
-      ack_is_nak <= 1'b0;
-      ack_seq <= '0;
+      ack_found <= 1'b0;
     end else begin
-      ack_valid <= lookup_found && lookup_crc_ok && link_state != LINK_INACTIVE;
-      ack_is_nak <= lookup_nak;
-      ack_seq <= lookup_seq;
+      ack_found <= lookup_found;
     end
   end
 
-  // keep the last good flow control DLLP of each class
-  logic [2:0] fc_found;
-  logic [1:0] fc_kind [3];
-  logic [7:0] fc_hdr_value [3];
-  logic [11:0] fc_data_value [3];
+  always_ff @(posedge clk) begin
+    ack_slot <= lookup_slot;
+    ack_is_nak <= lookup_nak;
+    ack_seq <= lookup_seq;
+  end
+
+  // test the syndromes
+  logic [MAX_STARTS-1:0] crc_ok;
 
   always_comb begin
+    for (int slot = 0; slot < MAX_STARTS; slot++) begin
+      crc_ok[slot] = syndrome_held[slot] == 16'd0;
+    end
+  end
+
+  // drop the Ack or Nak on a bad CRC
+  assign ack_valid = ack_found && link_up_held && (ack_slot & ~crc_ok) == '0;
+
+  // keep the last good flow control DLLP of each class
+  always_comb begin
     for (int class_index = 0; class_index < 3; class_index++) begin
-      fc_found[class_index] = 1'b0;
-      fc_kind[class_index] = FC_UPDATE;
-      fc_hdr_value[class_index] = '0;
-      fc_data_value[class_index] = '0;
+      fc_rx_valid[class_index] = 1'b0;
+      fc_rx_type[2*class_index +: 2] = FC_UPDATE;
+      fc_rx_hdr[8*class_index +: 8] = '0;
+      fc_rx_data[12*class_index +: 12] = '0;
       for (int slot = 0; slot < MAX_STARTS; slot++) begin
-        if (is_fc[slot] && crc_ok[slot] && type_byte[slot][5:4] == class_index[1:0]) begin
-          fc_found[class_index] = 1'b1;
-          fc_hdr_value[class_index] = dllp_hdr[slot];
-          fc_data_value[class_index] = dllp_data[slot];
-          case (type_byte[slot][7:6])
-            2'b01: fc_kind[class_index] = FC_INIT1;
-            2'b11: fc_kind[class_index] = FC_INIT2;
-            default: fc_kind[class_index] = FC_UPDATE;
+        logic [7:0] type_byte;
+        logic is_fc;
+        type_byte = content_held[slot][7:0];
+        is_fc = type_byte[7:6] != 2'b00 && type_byte[3:0] == 4'h0 && type_byte[5:4] == class_index[1:0];
+        if (found_held[slot] && is_fc && crc_ok[slot]) begin
+          fc_rx_valid[class_index] = link_up_held;
+          fc_rx_hdr[8*class_index +: 8] = {content_held[slot][13:8], content_held[slot][23:22]};
+          fc_rx_data[12*class_index +: 12] = {content_held[slot][19:16], content_held[slot][31:24]};
+          case (type_byte[7:6])
+            2'b01: fc_rx_type[2*class_index +: 2] = FC_INIT1;
+            2'b11: fc_rx_type[2*class_index +: 2] = FC_INIT2;
+            default: fc_rx_type[2*class_index +: 2] = FC_UPDATE;
           endcase
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fc_rx_valid <= '0;
-    end else begin
-      fc_rx_valid <= link_state != LINK_INACTIVE ? fc_found : 3'b000;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int class_index = 0; class_index < 3; class_index++) begin
-      fc_rx_type[2*class_index +: 2] <= fc_kind[class_index];
-      fc_rx_hdr[8*class_index +: 8] <= fc_hdr_value[class_index];
-      fc_rx_data[12*class_index +: 12] <= fc_data_value[class_index];
-    end
-  end
-
   // count every found DLLP with a bad CRC
-  logic crc_error;
-
-  always_comb begin
-    crc_error = 1'b0;
-    for (int slot = 0; slot < MAX_STARTS; slot++) begin
-      if (dllp_found[slot] && !crc_ok[slot]) begin
-        crc_error = 1'b1;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       err_dllp_crc <= 1'b0;
     end else begin
-      err_dllp_crc <= crc_error;
+      err_dllp_crc <= (found_held & ~crc_ok) != '0;
     end
   end
 

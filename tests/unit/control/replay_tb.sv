@@ -40,6 +40,8 @@ module replay_tb;
   logic [11:0] ack_seq = '0;
   logic [11:0] granted_seq = 12'hFFF;
 
+  logic [14:0] replay_free_next;
+  logic [11:0] replay_acked_next;
   logic [14:0] replay_free_ptr;
   logic [11:0] replay_acked_seq;
   logic replay_active;
@@ -79,14 +81,21 @@ module replay_tb;
     .ack_is_nak       (ack_is_nak),
     .ack_seq          (ack_seq),
     .granted_seq      (granted_seq),
-    .replay_free_ptr  (replay_free_ptr),
-    .replay_acked_seq (replay_acked_seq),
+    .replay_free_next (replay_free_next),
+    .replay_acked_next (replay_acked_next),
     .replay_active    (replay_active),
     .replay_num       (replay_num),
     .pipe_retrain_req (pipe_retrain_req),
     .evt_replay       (evt_replay),
     .evt_rollover     (evt_rollover)
   );
+
+  // The unit hands the gate the values of its next cycle. Register them here
+  // to check the pointer and the acknowledged sequence as the gate sees them.
+  always_ff @(posedge clk) begin
+    replay_free_ptr <= replay_free_next;
+    replay_acked_seq <= replay_acked_next;
+  end
 
   // reference TLPs by sequence number
   int tlp_dwords [4096];
@@ -218,6 +227,18 @@ module replay_tb;
   int current_count = 0;
   logic [31:0] current_data [68];
   int ready_percent = 100;
+
+  // The packer cannot pause a packet on the link, so once a TLP's first beat
+  // was taken rtx_valid must stay high up to its last beat.
+  int gaps = 0;
+
+  always @(posedge clk) begin
+    if (current_seq >= 0 && !rtx_valid && link_state != LINK_INACTIVE) begin
+      $error("gap in replayed TLP %0d after %0d dwords", current_seq, current_count);
+      gaps++;
+      errors++;
+    end
+  end
 
   always @(posedge clk) begin
     rtx_ready <= $urandom_range(99) < ready_percent;
@@ -558,6 +579,33 @@ module replay_tb;
     for (int seq = next_seq; seq < next_seq + 20; seq++) base_words += image_words(tlp_dwords[seq]);
     expect_free(base_words, "Ack after Nak during a replay");
     next_seq += 20;
+
+    // longest TLPs: 4-dword header and 64-dword payload, back to back
+    $display("Nak before eight TLPs with 64-dword payloads");
+    for (int seq = next_seq; seq < next_seq + 8; seq++) make_tlp(seq, 68);
+    send_range(next_seq, 8);
+    repeat (6) @(negedge clk);
+    gaps = 0;
+    begin
+      int start_cycle;
+      start_cycle = cycle;
+      send_ack(next_seq - 1, 1);
+      wait_replay_done();
+      expect_received(next_seq, 8, "64-dword payloads");
+      $display("64-dword payloads: 8 TLPs, %0d beats, %0d gaps, replay active %0d cycles", 8 * 9, gaps,
+               cycle - start_cycle);
+    end
+    $display("Nak before the same TLPs with the packer ready 50 percent of cycles");
+    ready_percent = 50;
+    send_ack(next_seq - 1, 1);
+    wait_replay_done();
+    ready_percent = 100;
+    expect_received(next_seq, 8, "64-dword payloads under backpressure");
+    send_ack(next_seq + 7, 0);
+    repeat (4) @(negedge clk);
+    for (int seq = next_seq; seq < next_seq + 8; seq++) base_words += image_words(tlp_dwords[seq]);
+    expect_free(base_words % 4096, "Ack after 64-dword payloads");
+    next_seq += 8;
 
     // wrap the buffer and the seq map many times
     $display("wrapping the buffer: 30 rounds of 60 TLPs");
