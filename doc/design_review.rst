@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it.
 Findings R1 to R12 come from the first review and S1 to S6 from the second,
-which covered the changes that the first one caused. Every fix is part of the
-specification, and every finding is covered by a testbench run or another
-check.
+which covered the changes that the first one caused. Every fix of these is
+part of the specification, and each is covered by the testbench runs or other
+checks named in the table. S7 is a later finding on the RTL as built and is
+still open, with no test yet.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,8 @@ check.
      - A burst of 64 minimum reads at 1.6 per cycle overflows a four-entry
        header staging at the 11th read, and Naks repeat every ten reads.
      - serious
-     - One staging pool of 24 headers (64 x 0.375) for all three classes.
+     - One staging pool for all three classes, reviewed at 24 headers
+       (64 x 0.375) and built with 32 (see Changes after the review).
      - rx_burst
    * - R4
      - With the staging full, the store drops a TLP that the sequence check
@@ -90,15 +92,16 @@ check.
      - The sequence map entry for an Ack was registered at the end of cycle
        5, so the gate saw freed space only in cycle 7.
      - moderate
-     - The sequence map is addressed in cycle 3, in parallel with the DLLP
-       CRC check.
+     - The sequence map is addressed in cycle 3, while the DLLP's CRC
+       syndrome is formed. The syndrome is tested in cycle 4.
      - turnaround assertion in every run, replay
    * - R12
      - The scan_en tree settles about 5.7 ns after tclk, and a capture pulse
        2 ns after its synchronized fall would meet registers still shifting.
      - moderate
-     - Each clock controller waits 8 raw clock cycles after the synchronized
-       fall, which is the written reason for leaving it untimed in capture.
+     - Each clock controller gives its first pulse on the 8th raw clock edge
+       after the synchronized fall, which is the written reason for leaving
+       the fall untimed in capture.
      - clock-controller simulation, shift-mode timing
    * - S1
      - A data region's Gray pointer moves by two units per fclk cycle on read
@@ -113,8 +116,10 @@ check.
        completions and posted requests behind it, which can deadlock the
        link.
      - serious
-     - A non-posted park of 4 TLPs, with ``fab_tx_np_ready`` reserving park
-       room before a non-posted TLP enters the queue.
+     - A non-posted park of 4 TLPs of up to 12 dwords, with
+       ``fab_tx_np_ready`` reserving park room before a non-posted TLP enters
+       the queue, by the rule of the interface description, section Transmit
+       stream format.
      - credits
    * - S3
      - The posted count wraps while a non-posted request or completion waits
@@ -144,7 +149,38 @@ check.
      - The receive stream does not say what happens to a beat whose class
        stops being ready, while ``fab_rx_valid`` has no backpressure.
      - moderate
-     - Each class ready is advance permission for whole TLPs, and the fabric
-       takes every TLP that starts within two fclk cycles of its ready
-       falling.
+     - Each class ready is advance permission for whole TLPs, with the rule
+       of the interface description, section Receive stream format. The
+       fabric takes every TLP that starts within two fclk cycles of its ready
+       falling, and a start whose ready has fallen is held back.
      - rx_order
+   * - S7
+     - A sustained stream of short TLPs of one class, with the fabric
+       draining and the credits returned promptly, fills the staging pool
+       toward 64 minus the TLPs in the credit loop. A pool under about 64
+       then overflows, so the block sends Naks and the partner replays again
+       and again. Throughput is lost, not data, because the overflow is treated
+       like a bad LCRC.
+     - moderate
+     - Open. Holding back the UpdateFC header total of a class while the
+       pool is above a threshold would avoid it, and is not built.
+     - no test yet
+
+Changes after the review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Change
+     - Reason
+     - Covered by
+   * - The header staging pool has 32 entries, not 24 (R3).
+     - A header moves from the staging pool to its queue about 5 cycles after
+       its sequence check, so a burst of 64 minimum TLPs of one class peaks
+       near 29 entries (29 in simulation). The 24 of the review would need a
+       bypass that writes a header into its queue in the cycle of its
+       sequence check, which is not built. The derivation is in the
+       specification, section Staging pool.
+     - rx_burst

@@ -96,56 +96,71 @@ Mode     test_mode  scan_en   How to enter and use it
 =======  =========  ========  =================================================================
 func     0          0         hold both test inputs low; tclk may stop
 shift    1          1         set the pulse counts, raise scan_en, clock tclk at up to 100 MHz
-capture  1          0         stop tclk low, lower scan_en, keep it low for at least 2 tclk periods, then raise it and resume shifting
+capture  1          0         stop tclk low, lower scan_en, keep it low for the capture time, then raise it and resume shifting
 =======  =========  ========  =================================================================
 
-In capture each clock controller synchronizes the fall of scan_en, waits 8
-cycles of its raw clock and gives the number of pulses set on
-``test_lclk_pulses`` or ``test_fclk_pulses`` (0, 1 or 2), one functional
-period apart. The whole sequence takes at most about 15 lclk cycles, so two
-tclk periods (20 ns) cover it. Set test_mode and the pulse counts during
-shift and keep them stable through the capture. Switch between func and test
-modes only while scan_en is low and the block is in reset or idle.
+In capture each clock controller synchronizes the fall of scan_en and gives
+the number of pulses set on ``test_lclk_pulses`` or ``test_fclk_pulses``
+(0, 1 or 2), one functional period apart. The wait before the first pulse,
+the time that scan_en must stay low and what a rise of scan_en does are given
+in the interface description, section Test. Set test_mode and the pulse
+counts during shift and keep them stable through the capture. Switch between
+func and test modes only while scan_en is low and the block is in reset or
+idle. The block's constraints hold each controller's select by case analysis
+on the pins named in the specification, section Modes, and you need the same
+case analysis if you time the block's netlist flat in the chip.
 
-There are 16 chains, each within one clock domain. The chains invert at every
-stage (the scan flip-flop has only an inverted output), and the pattern files
-take that into account. Hold both reset pins high in shift and capture. The
-second stages of the reset synchronizers are on the chains, so the patterns
-control the internal resets.
+There are 16 chains, 13 in lclk and 3 in fclk, and every chain ends at the
+west end beside the scan pins. The chains invert at every stage (the scan
+flip-flop has only an inverted output), and the pattern files take that into
+account. The registers of the clock controllers and the first stages of the
+synchronizers are not on the chains. Hold both reset pins high in shift and
+capture. The second stages of the reset synchronizers are on the chains, so
+the patterns control the internal resets.
 
 Resets
 ------
 
 lrst_n and frst_n are active low and asynchronous. Either one alone resets
 both clock domains, empties both queues between them, loses the TLPs held in
-the block and takes the link down. Hold each pin low for at least 11 lclk
-cycles and 11 fclk cycles (11 ns at the functional clocks), with both clocks
-running. The two pins can be asserted and released in any order and at any
-time relative to each other.
+them and in the replay buffer, clears the link to DL_Inactive and requests
+link down. Hold each pin low for the minimum length given in the interface
+description, section Resets at the ports, with both clocks running. The two
+pins can be asserted and released in any order and at any time relative to
+each other.
+
+The block orders its internal resets itself. The lclk side takes lrst_n only
+after the fclk side has seen it (lrst_n passes into lclk, into fclk and back
+into lclk), so ``fab_tx_ready`` is low before the read side of the transmit
+queue resets. You do not need to sequence the pins.
 
 While either reset is active, ``pipe_link_down_req`` asks the PHY to take the
 link down. The PHY must then lower ``pipe_link_up``, and raise it again when
 the link has retrained. The block restarts the link only after it has seen
 ``pipe_link_up`` low and then high, so that the partner restarts with it. The
 fabric sees ``fab_dl_up`` fall and must treat every TLP it handed over and did
-not see answered as lost. ``fab_tx_ready`` and ``fab_tx_np_ready`` return no
-earlier than 3 fclk cycles after both pins are high.
+not see answered as lost. When the outputs fall and return is given in the
+interface description, section Resets at the ports.
 
 A link loss without a reset (``pipe_link_up`` falling) keeps the transmit
-queue and delivers every committed receive TLP, and the link comes back only
-after the fabric has taken them. If the fabric holds a class ready low, the
-link stays down.
+queue and the non-posted park, loses the TLPs already granted, and delivers
+every committed receive TLP. The link comes back only after the fabric has
+taken them, so if the fabric holds a class ready low, the link stays down.
+The specification, section Link loss without a reset, gives the details.
 
 Obligations of the neighbours
 -----------------------------
 
 The fabric must:
 
-* keep a class ready high only while it can take four more headers and 76
-  payload dwords of that class, because TLPs can still start for two cycles
-  after the ready falls and ``fab_rx_valid`` has no backpressure,
+* keep a class ready high only while it has room for the TLPs that can
+  still start after the ready falls (interface description, section A class
+  ready falling while a TLP of it may start), because ``fab_rx_valid`` has no
+  backpressure,
+* accept the beats of a received TLP with gaps between them,
 * start a non-posted TLP only in a beat in which ``fab_tx_np_ready`` is high,
-  and at most one per beat,
+  at most one per beat, and never send one longer than the park takes
+  (interface description, section Transmit stream format),
 * hold an offered beat until ``fab_tx_ready`` takes it.
 
 The PHY must:
@@ -188,9 +203,12 @@ share nothing.
 Status
 ------
 
-The block is not signed off. No synthesis or layout has been run yet, so the
-height (about 92 um), the length (about 414 um), the area, the timing and the
-power are planned figures that the first synthesis and layout will confirm.
-Sign-off at both corners in every mode, the clock-controller simulations, the
-scan shift simulation and the reset tests at the minimum length are still to
-come. The pin order within each group may change with the fabric's order.
+The block is not signed off. It has been synthesized and placed, not
+routed. The outline is 558.9 um by 124.2 um, and the height stays fixed while
+RTL freeze may still change the length. The outline and the cell count of
+about 165,000 are estimates from synthesis and placement with ideal clocks
+and the macros' typical-only views, and the cell count is over the
+specification's ceiling (see the specification, section Area). The power is
+still a planned figure. Sign-off at both corners in every mode, the scan
+shift simulation and the reset tests at the minimum length are still to come.
+The pin order within each group may change with the fabric's order.

@@ -96,7 +96,12 @@ scan_out          out  16     tclk    west    chain outputs
 ================  ===  =====  ======  ======  ===============================================
 
 A pulse count of 3 is reserved and must not be used. test_mode and the pulse
-counts must be stable before scan_en falls and until it rises again.
+counts must be stable before scan_en falls and until it rises again. In
+capture, each clock controller gives its first pulse on the 10th edge of its
+raw clock after the fall of scan_en at the pin, and the pulses are one
+functional period apart. scan_en must then stay low for at least 2 tclk
+periods (20 ns) so that the pulses finish. A rise of scan_en during the wait
+before the first pulse cancels the capture.
 
 Port timing
 -----------
@@ -130,6 +135,15 @@ Transmit stream format
 * A transferred beat may carry a non-posted TLP start only if
   ``fab_tx_np_ready`` is high in that cycle, and it carries at most one.
   Posted TLPs and completions do not depend on ``fab_tx_np_ready``.
+* A non-posted TLP must not be longer than 12 dwords, header included.
+* ``fab_tx_np_ready`` is a register. It is high in a cycle when, in the cycle
+  before, outstanding + 2 was at most 4, or outstanding + 4 if a beat was
+  accepted in that cycle. Outstanding is the number of non-posted starts
+  accepted at the ingress minus the number of non-posted TLPs granted, as
+  seen in fclk.
+* ``fab_tx_ready`` falls when the beats in the transmit queue (as seen through
+  the synchronized read pointer), the beat in the ingress register and the
+  beat accepted in this cycle reach 64.
 * ``fab_tx_ready`` is low while either domain is in reset.
 
 The TLP header fields that the block reads are those of the PCI Express
@@ -154,22 +168,27 @@ Receive stream format
 * ``fab_rx_eop[i]`` means that a TLP ends in segment i, at dword
   ``fab_rx_eop_dw[2i+1:2i]`` of the segment. For a TLP without payload,
   ``fab_rx_eop[i]`` is set with ``fab_rx_sop[i]`` and its dword is 0.
-* The two starts of one beat may be of one class or of two. Segment 0 is
-  earlier than segment 1.
+* At most one TLP of a class starts in a beat, so segment 1 starts only a
+  class different from that of segment 0. Segment 0 is earlier than
+  segment 1.
+* ``fab_rx_valid`` may be low between the beats of one TLP, and gaps of up
+  to 4 cycles have been seen in simulation. The fabric must accept a TLP's
+  beats with gaps.
 * Posted TLPs may pass non-posted TLPs and completions. Non-posted TLPs and
   completions never pass an earlier posted TLP. Order within each class is
   kept. The order between a non-posted TLP and a completion is free.
 * ``fab_rx_ready[c]`` is advance permission for whole TLPs of class c. The
   block starts a TLP of class c in the beat of cycle n only if
   ``fab_rx_ready[c]`` was high in cycle n - 2, and sends the rest of a
-  started TLP without regard to the ready.
+  started TLP without regard to the ready. A start whose ready has fallen is
+  held back, and while it is held no TLP of another class starts.
 * ``fab_dl_up`` is the link's DL_Active state, synchronized into fclk.
 
 Configuration registers
 -----------------------
 
 The registers are read and written by vendor-defined messages, as the
-specification's configuration section describes. Every register is 32 bits
+specification describes in section Configuration. Every register is 32 bits
 wide, and bits not listed read 0 and ignore writes. A read of an unmapped
 address returns 0, and a write to a read-only or unmapped address has no
 effect. Every register returns to its reset value on either reset.
@@ -177,17 +196,17 @@ effect. Every register returns to its reset value on either reset.
 =======  ===================  ======  ===========  ====================================================
 Address  Name                 Access  Reset value  Meaning
 =======  ===================  ======  ===========  ====================================================
-0x00     identity             RO      0xFFFE000M   bits 31:16 vendor ID (16'hFFFE), bits 3:0 MAX_STARTS (M, 2 as planned)
+0x00     identity             RO      0xFFFE000M   bits 31:16 vendor ID (16'hFFFE), bits 15:4 zero, bits 3:0 MAX_STARTS (M, 2 as built)
 0x01     link status          RO      0x00000000   bits 1:0 link state (0 DL_Inactive, 1 DL_Init, 2 DL_Active), bit 2 replay in progress, bits 4:3 REPLAY_NUM
 0x02     Ack timer            RW      0x00000020   bits 9:0 Ack coalescing timer in lclk cycles
 0x03     replay timer         RW      0x00000400   bits 11:0 replay timer in lclk cycles
 0x04     bad LCRC             RO      0x00000000   TLPs discarded for a bad LCRC or an EDB end
 0x05     bad sequence         RO      0x00000000   TLPs discarded for a sequence number ahead of NEXT_RCV_SEQ
-0x06     staging overflow     RO      0x00000000   TLPs refused because the staging pool had no room
+0x06     staging overflow     RO      0x00000000   TLPs refused because the staging pool or the configuration buffer had no room
 0x07     replays              RO      0x00000000   replays started, by Nak or by the replay timer
-0x08     framing errors       RO      0x00000000   receive blocks dropped for a framing error
+0x08     framing errors       RO      0x00000000   receive blocks with a framing error
 0x09     DLLP CRC errors      RO      0x00000000   DLLPs discarded for a bad CRC
-0x0A     REPLAY_NUM rollover  RO      0x00000000   fourth replays of one TLP, each with a ``pipe_retrain_req`` pulse
+0x0A     REPLAY_NUM rollover  RO      0x00000000   replays started with REPLAY_NUM at 3, each with a ``pipe_retrain_req`` pulse
 =======  ===================  ======  ===========  ====================================================
 
 The counters at 0x04 to 0x0A are 16 bits wide in bits 15:0, saturate at
@@ -195,30 +214,103 @@ The counters at 0x04 to 0x0A are 16 bits wide in bits 15:0, saturate at
 during a replay, are not counted at 0x05. Because the registers are reached
 over the link, a read of the link status always shows DL_Active.
 
+Receive errors
+--------------
+
+A TLP is committed only when its LCRC and sequence number pass and it finds
+room. The table gives the outcome of every other case. Several errors of one
+kind in one block count once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 35 15
+
+   * - Received
+     - Outcome
+     - Counter
+   * - TLP with a bad LCRC, or ending in EDB
+     - discarded, Nak
+     - 0x04
+   * - TLP with a sequence number ahead of NEXT_RCV_SEQ
+     - discarded, Nak
+     - 0x05
+   * - duplicate TLP (sequence number behind NEXT_RCV_SEQ)
+     - discarded, Ack scheduled in the next cycle
+     - none
+   * - TLP that finds no room in the staging pool
+     - treated as a bad LCRC, Nak
+     - 0x06
+   * - configuration message that arrives before the configuration unit has
+       taken the one ahead of it
+     - treated as a staging overflow, Nak
+     - 0x06
+   * - block with any ``pipe_rx_valid`` bit low inside a TLP, a TLP with no
+       END within 10 blocks, a start inside a TLP, or more than ``MAX_STARTS``
+       starts in a block
+     - framing error, block dropped, Nak
+     - 0x08
+   * - block with any ``pipe_rx_valid`` bit low between packets
+     - taken as idle
+     - none
+   * - DLLP with a bad CRC
+     - dropped
+     - 0x09
+   * - TLP received in DL_Inactive
+     - dropped without Ack or Nak
+     - none
+
+Each Nak leads to a replay by the partner, so an overflow costs throughput,
+not data.
+
 Resets at the ports
 -------------------
 
-While either reset is active, no port accepts a transfer and the outputs hold
-the values below. Each reset pin must be held low for at least 11 lclk cycles
-and 11 fclk cycles, with both clocks running.
+While either reset is active, no port accepts a transfer and the outputs
+follow the table below. Each reset pin must be held low for at least 24 lclk
+cycles (24 ns, about 29 fclk cycles), with both clocks running. The bounds
+are counted from the pin edges, with both clocks running.
 
 ========================  ===================================================================
 Output                    During reset, and afterwards
 ========================  ===================================================================
-pipe_tx_data, datak       idle (all 0) during reset and in DL_Inactive
-pipe_link_down_req        high from at most 4 lclk cycles after either pin falls until 2 to 4 lclk cycles after both pins are high
+pipe_tx_data, datak       idle (all 0) within 11 lclk cycles after either pin falls, and idle in DL_Inactive
+pipe_link_down_req        high within 11 lclk cycles after either pin falls, low within 12 lclk cycles after both pins are high
 pipe_retrain_req          low
-fab_tx_ready              low, and high again no earlier than 3 fclk cycles after both pins are high
-fab_tx_np_ready           low, and high again no earlier than 3 fclk cycles after both pins are high
-fab_rx_valid              low, and stays low until a TLP is committed in DL_Active
+fab_tx_ready              low within 9 fclk cycles after either pin falls, high again no earlier than 3 fclk cycles after both pins are high
+fab_tx_np_ready           low within 9 fclk cycles after either pin falls, high again no earlier than 3 fclk cycles after both pins are high
+fab_rx_valid              low within 9 fclk cycles after either pin falls, and low until a TLP is committed
 fab_rx_sop, fab_rx_eop    low while ``fab_rx_valid`` is low
 other receive outputs     don't-care while ``fab_rx_valid`` is low
-fab_dl_up                 low until the link is in DL_Active again
+fab_dl_up                 low within 9 fclk cycles after either pin falls, and low until the link is in DL_Active again
 scan_out                  not affected by the resets
 ========================  ===================================================================
 
+A reset of either pin alone empties both queues between the clock domains,
+clears the link to DL_Inactive and requests link down. On DL_Inactive,
+NEXT_TRANSMIT_SEQ is 0, ACKD_SEQ is 4095 and NEXT_RCV_SEQ is 0.
+
 The block ignores ``pipe_rx_*`` and ``fab_tx_*`` during reset and samples
 ``fab_rx_ready`` without effect. In func, test_mode and scan_en must be low.
+
+Latencies
+---------
+
+These latencies were measured in simulation on an idle link. The request
+signals are the internal requests of the sequence check (``ack_request``,
+``nak_request``) and of the credit unit (``fc_request``).
+
+======================================================  ===================================  ===================================
+From                                                    To                                   Latency
+======================================================  ===================================  ===================================
+credit grant                                            STP at the ``pipe_tx`` pins          10 lclk cycles
+``ack_request`` or ``nak_request``                      SDP at the ``pipe_tx`` pins          7 lclk cycles
+``fc_request``                                          SDP at the ``pipe_tx`` pins          6 lclk cycles
+last symbol of a TLP at the ``pipe_rx`` pins            ``ack_request``                      10 lclk cycles plus the Ack coalescing timer
+last symbol of a minimum read at the ``pipe_rx`` pins   its start on ``fab_rx_*``            about 21.3 ns
+Nak decision                                            first replayed beat                  10 lclk cycles
+last symbol of an Ack or UpdateFC at the pins           credit gate decides with it          6 lclk cycles
+last symbol of an UpdateFC that releases a waiting TLP  STP of that TLP at the pins          at most 16 lclk cycles
+======================================================  ===================================  ===================================
 
 Requests that meet
 ------------------
@@ -234,7 +326,8 @@ cycle in which their checks pass, in link order. The header queue takes one
 header per cycle, so the second waits in the staging pool, and both reach the
 fabric in link order. Their payload units alternate between the two data
 halves, and a unit that finds its half busy waits in the skid. No TLP is lost
-or reordered, and no Nak is sent while the partner keeps to its credits.
+or reordered. A Nak can still follow from a staging overflow (see Receive
+errors).
 
 On transmit, the gate can see two TLPs of one class in one cycle. It grants
 the second only if the class's credit and the replay space cover both. If the
@@ -248,9 +341,12 @@ An Ack can free replay space in the cycle in which a new TLP is written into
 the replay buffer. Both take effect. The write uses the head pointer and the
 purge moves the free pointer, so they never touch the same bytes. The gate
 sees the freed space one cycle after the purge (cycle 6 of the turnaround).
-The sequence map can be read for an Ack at the entry that a new grant writes
-only when the Ack repeats ACKD_SEQ, which frees nothing, so the value read is
-never used.
+
+An Ack or Nak is used only if its sequence number minus ACKD_SEQ (modulo
+4096) lies between 0 and the same difference for the newest sequence map
+entry written before its lookup. Otherwise it is discarded. An Ack frees
+replay space only if the difference is at least 1, so a sequence map entry
+that a new grant writes in the cycle of the lookup is never used.
 
 In a block with several Acks or Naks, only the last one is acted on. In a
 block with several flow control DLLPs of one class, the last one is used.
@@ -258,25 +354,43 @@ block with several flow control DLLPs of one class, the last one is used.
 Replay against new TLPs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A replay takes precedence over new TLPs. While it is in progress the block
-sends only replayed TLPs and DLLPs, and new TLPs follow the last replayed
-TLP, so the sequence numbers on the link have no gap. Whether a replay still
-sends a TLP that an Ack received during the replay has acknowledged is free,
-because the partner discards it as a duplicate. After a Nak received during a
-replay, the block sends again every TLP the Nak leaves unacknowledged, in
-order from the oldest, and whether it first finishes the replay in progress
-is free.
+A replay is started by a Nak or by the replay timer, and runs as follows.
+
+* A Nak first purges the TLPs that it acknowledges and then replays from the
+  new ACKD_SEQ + 1. A Nak that leaves nothing outstanding starts no replay
+  and is not counted.
+* When the timer expires in the cycle of an Ack that makes progress, the Ack
+  wins and no replay starts. When it expires in the cycle of a Nak, one
+  replay starts.
+* While the replay runs, ``replay_active`` (link status bit 2) is high and
+  no new TLP is granted. The replay waits until every granted TLP has left
+  the framer, and then resends every TLP from ACKD_SEQ + 1 to the last
+  granted one, in order, at one beat per cycle. New TLPs follow it with the
+  next sequence numbers, so the sequence numbers on the link have no gap.
+* An Ack received during a replay purges at once, and the replay skips each
+  acknowledged TLP when it reaches its start.
+* A Nak received during a replay marks another replay, which starts when the
+  current one ends.
+* The replay timer counts only while no replay runs and a sent TLP is
+  unacknowledged, and it restarts on every Ack or Nak that makes progress.
+* REPLAY_NUM returns to 0 on progress and counts each replay start. The
+  start with REPLAY_NUM at 3 pulses ``pipe_retrain_req`` for one cycle and
+  takes REPLAY_NUM back to 0, and that replay still runs.
+* DL_Inactive clears the replay buffer.
 
 A configuration access during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A configuration message is taken in link order with the other posted TLPs,
 but it never reaches the fabric and never delays a fabric-bound TLP's order.
-Accesses are answered one at a time in arrival order. Where the reply goes
-between the TLPs of the transmit queue is free. A counter read in the cycle
-of one of its events returns the count before or after that event (free). A
-timer write takes effect from the next start of that timer, and whether a
-running timer finishes with the old or the new value is free.
+Accesses are answered one at a time in arrival order. A second configuration
+message that arrives before the configuration unit has taken the first is
+refused like a staging overflow (see Receive errors), so the partner replays
+it. Where the reply goes between the TLPs of the transmit queue is free. A
+counter read in the cycle of one of its events returns the count before or
+after that event (free). A timer write takes effect from the next start of
+that timer, and whether a running timer finishes with the old or the new
+value is free.
 
 The first access after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,32 +401,35 @@ The first access after each reset
   TLP is sent with sequence number 0.
 * A block on ``pipe_rx_*`` in the first cycle after a reset ends is ignored,
   because the link is in DL_Inactive. InitFC DLLPs are used from DL_Init on.
-  A TLP that arrives before DL_Active is discarded without an Ack or a Nak,
+  A TLP that arrives in DL_Inactive is discarded without an Ack or a Nak,
   and the partner sends it again after a Nak for its next TLP or on its
   replay timer.
 * The first configuration access after a reset sees the reset values.
-* The first beat on ``fab_rx_*`` comes only after DL_Active and the commit of
-  a TLP.
+* The first beat on ``fab_rx_*`` comes only after the commit of a TLP.
 
 A class ready falling while a TLP of it may start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When the fabric lowers ``fab_rx_ready[c]`` in cycle k, TLPs of class c can
 still start in the beats of cycles k and k + 1, and the fabric must take each
-of them whole. Together they can carry up to four headers and 76 payload
-dwords, which the fabric must have room for when it lowers the ready. A TLP
-of class c that started earlier continues to its end. From cycle k + 2, a
-TLP of class c starts again only two cycles after the ready is high again.
+of them whole, with gaps between their beats. Because at most one TLP of a
+class starts per beat, together they carry up to two headers and 76 payload
+dwords (a TLP of 12 payload dwords, then one of 64), which the fabric must
+have room for when it lowers the ready. A TLP of class c that started earlier
+continues to its end. From cycle k + 2, a TLP of class c starts again only
+two cycles after the ready is high again. A start held back by its ready
+also holds back the other classes (see Receive stream format), so a held
+non-posted TLP can hold back posted TLPs until its ready returns.
 
 ``fab_tx_np_ready``
 ~~~~~~~~~~~~~~~~~~~
 
 ``fab_tx_np_ready`` is high only when the block has reserved room in its
-non-posted park (4 TLPs of up to 16 dwords) for one more non-posted TLP,
-counting those already in the transmit queue. A non-posted TLP that lacks
-credit at the head of the queue moves into the park, and posted TLPs and
-completions pass it. So a non-posted request without credit never blocks
-completions or posted requests. If the fabric starts a non-posted TLP in a
+non-posted park (4 TLPs of up to 12 dwords) for one more non-posted TLP,
+counting those already in the transmit queue (see Transmit stream format for
+the rule). A non-posted TLP that lacks credit at the head of the queue moves
+into the park, and posted TLPs and completions pass it. So a non-posted
+request without credit never blocks completions or posted requests. If the fabric starts a non-posted TLP in a
 beat while ``fab_tx_np_ready`` is low, the outcome is undefined. The fabric
 can hold a non-posted TLP back and offer other TLPs meanwhile, and the block
 keeps the order in which it takes them, except that parked TLPs are passed.

@@ -12,10 +12,10 @@ follow the PCI Express Base Specification, Data Link Layer chapter, with the
 additions written here. Each direction moves eight dwords (32 bytes) per lclk
 cycle, which is 256 Gb/s.
 
-The block is one flat ASAP7 block, ``sokolov_dll``, of about 70,000 standard
-cells and 24 SRAM macros. The accelerator has two host ports, and the second
-port uses the same layout, so nothing in the block depends on which port it
-serves.
+The block is one flat ASAP7 block, ``sokolov_dll``, of about 165,000 standard
+cells (a synthesis estimate, see Area) and 24 SRAM macros. The accelerator has
+two host ports, and the second port uses the same layout, so nothing in the
+block depends on which port it serves.
 
 The ports, registers and the outcome of every request that can meet another
 on one resource are given in the interface description. This page gives the
@@ -82,14 +82,17 @@ The capture sequence in one controller is:
 
 1. scan_en falls. The controller synchronizes the fall into its own domain
    with two flip-flops on its raw fast clock.
-2. The controller waits 8 cycles of its raw clock.
-3. It opens a clock gate for the requested number of pulses and closes it
-   again.
-4. When scan_en rises, it switches back to tclk.
+2. It waits. The first pulse comes on the 8th raw clock edge after the
+   synchronizer output falls.
+3. It selects the pulse gate, opens it for the requested number of pulses,
+   closes it and selects the tclk gate again.
+4. When scan_en rises, the tclk gate opens and shifting resumes.
 
-The switch between tclk and the pulse gate takes place only while both clocks
-are low, so neither mode change produces a runt pulse. The controller's own
-control registers run on the raw fast clock and are not on the scan chains.
+A rise of scan_en during the wait cancels the capture. The switch between
+tclk and the pulse gate takes place only while both gates are closed, so
+neither mode change produces a runt pulse. Every register of the controller
+runs on the raw fast clock and stays off the scan chains, because the
+controller must keep running while the chains shift.
 
 Modes
 ~~~~~
@@ -102,9 +105,11 @@ shift    1          free, timed against tclk    tclk, through each controller
 capture  1          0                           lclk and fclk through the pulse gate, at full rate
 =======  =========  ==========================  ===============================================
 
-In shift the controllers' select is held by case analysis on their inner pins,
-and scan_en is left free so that its buffer tree and every shift path are
-timed against tclk. Every port has a 4 ns budget against tclk in shift.
+Case analysis holds each controller's select at the pins
+``u_lclk_occ/u_test_mux/u_select/Y`` and ``u_fclk_occ/u_test_mux/u_select/Y``,
+at 0 in func and shift and at 1 in capture. In shift, scan_en is left free so
+that its buffer tree and every shift path are timed against tclk. Every port
+has a 4 ns budget against tclk in shift.
 
 Capture is timed at full frequency in each domain, to the same targets as
 func, with the controller in the clock path.
@@ -121,10 +126,13 @@ Each exception below is written into the constraint files with its reason.
   static test input. The Gray-coded pointer bits and the queue words are held
   to a maximum data-path delay of one fclk period (0.833 ns), so that the
   receiving side sees at most one step of a pointer in flight.
-* The fall of scan_en in capture. The controller waits 8 raw clock cycles
-  after its synchronized fall before the first pulse, and shift mode times
-  the scan_en tree against tclk, so the tree has settled before any register
-  captures.
+* The fall of scan_en in capture. The controller waits before its first
+  pulse (see Clock controllers), and shift mode times the scan_en tree
+  against tclk, so the tree has settled before any register captures. The
+  bound on scan_en into the controllers' synchronizers is 5.5 ns in shift,
+  not the 4 ns of the other test ports, because the controllers stand beside
+  their clock pins and the scan_en tree takes about 0.9 ns to reach them from
+  the west end.
 * test_mode and the pulse-count inputs are static in each mode and are set
   by case analysis.
 * lrst_n and frst_n are asynchronous at the pins and enter only the
@@ -160,9 +168,9 @@ idle     8'h00   data byte with datak low
 =======  ======  ============================================================
 
 Control symbols have their datak bit high. Every packet starts on a dword
-boundary of the 32-byte block. A receiver ignores a block with any
-``pipe_rx_valid`` bit low, as idle. A TLP that ends in EDB is discarded like a
-TLP with a bad LCRC.
+boundary of the 32-byte block. The receiver's handling of invalid blocks, EDB
+and framing errors is given in the interface description, section Receive
+errors.
 
 Framing
 ~~~~~~~
@@ -207,13 +215,12 @@ Packet starts per block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``MAX_STARTS``, a parameter of the top, is the number of packet starts in one
-32-byte block, on both sides. You can set it from 1 to 3, and it is planned
-at 2. A
-receiver reports a block with more starts as a framing error, drops the whole
-block and schedules a Nak.
+32-byte block, on both sides. It can be set from 1 to 3 and is 2.
 
 At 2, back-to-back minimum TLPs fill the link, because they need 8 / 5 = 1.6
-starts per block on average. At 1 they fill 5 dwords of every 8.
+starts per block on average. At 1 they fill 5 dwords of every 8 (5.0 dwords
+per cycle in the reference model), so 2 is the smallest value that meets the transmit
+rate.
 
 Transmit
 --------
@@ -242,23 +249,30 @@ replay buffer hold more than 16,384 bytes or 256 TLPs.
 
 A posted TLP or completion that lacks credit holds the TLPs behind it. A
 non-posted TLP that lacks credit moves from the head of the queue into the
-non-posted park, which holds 4 TLPs of up to 16 dwords each. Posted TLPs and
-completions then pass it, as the ordering rules allow. Parked TLPs are offered
-to the gate again when non-posted credit returns, in their own order and
-ahead of any non-posted TLP still in the queue. While the park holds TLPs, a
+non-posted park, which holds 4 TLPs of up to 12 dwords each, packed. The
+largest legal non-posted TLP is a 4-dword header with 8 dwords of AtomicOp
+data, so 12 dwords is enough. Posted TLPs and completions then pass it, as
+the ordering rules allow. Parked TLPs are offered to the gate again when
+non-posted credit returns, in their own order and ahead of any non-posted TLP
+still in the queue. While the park holds TLPs, a
 non-posted TLP at the queue head joins the park behind them, so non-posted
 TLPs keep their order.
 
 A non-posted TLP is accepted from the fabric only when the park has room
-reserved for it (``fab_tx_np_ready``), so every non-posted TLP in the queue
-has a place in the park. Without that reservation a non-posted TLP could wait
-at the queue head with the park full, and hold back the completions that the
-partner needs before it returns non-posted credit. The reservation also
-bounds the rate of non-posted TLPs. At most 4 are between the fabric and the
-gate, and a slot is free again only after its TLP is granted and the release
-has crossed back into fclk (planned about 12 lclk cycles, to be confirmed
-from the RTL). A stream of non-posted TLPs alone is therefore limited to
-about one TLP every 3 cycles.
+reserved for it (``fab_tx_np_ready``, whose rule is given in the interface
+description, section Transmit stream format), so every non-posted TLP in the
+queue has a place in the park. Without that reservation a non-posted TLP could
+wait at the queue head with the park full, and hold back the completions that
+the partner needs before it returns non-posted credit. The ingress counts the
+non-posted starts it has accepted and subtracts the non-posted TLPs granted,
+which cross from lclk as a 3-bit Gray count.
+
+The reservation also bounds the rate of non-posted TLPs. At most 4 are
+between the fabric and the gate, and a slot is free again only after its TLP
+is granted and the count has crossed back into fclk. A stream of reads alone
+therefore runs at about one every 3 cycles, or about 1.7 framed dwords per
+cycle. Read requests for DMA at the full completion rate need about one every
+8 cycles, so this serves them.
 
 Sequence numbers and LCRC
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,18 +305,18 @@ parity split gives the two writes per cycle that two grants need.
 
 An Ack reads the sequence map entry of the sequence number that it
 acknowledges and frees the buffer up to that TLP's end. A Nak first does the
-same, and then the block replays every unacknowledged TLP in order from the
-oldest, which the free pointer already marks. When the replay timer (default
-1024 lclk cycles) expires, a replay starts in the same way. New TLPs wait while a replay is
-in progress and follow the last replayed TLP, so the partner sees the sequence
-numbers without a gap. Timer start, restart and stop follow the Data Link
-Layer chapter.
+same, and then the block replays from the new ACKD_SEQ + 1, which the free
+pointer already marks. The replay timer (default 1024 lclk cycles) starts a
+replay in the same way. Ack, Nak, timer and REPLAY_NUM follow the rules of the
+interface description, section Replay against new TLPs, which replace the
+Data Link Layer chapter where they differ.
 
-An Ack or Nak whose sequence number is neither ACKD_SEQ nor that of an
-unacknowledged TLP is discarded. REPLAY_NUM counts replays without forward
-progress and returns to 0 when an Ack or Nak frees at least one TLP. The
-fourth replay of the same TLP raises ``pipe_retrain_req`` for one cycle and
-counts a REPLAY_NUM rollover.
+A replay raises replay_active, which stops the gate. The replay read waits
+until every granted TLP has left the framer, because a read that starts
+earlier can meet the write of a just granted TLP in one bank, as the replay
+pipeline model showed. The TLPs granted just before the replay are resent by
+the replay itself, so the packer discards every fresh TLP that has not
+started while replay_active is high.
 
 Each bank has its own row address and a read register beside it, and a
 realignment stage follows before the packer.
@@ -329,9 +343,10 @@ acknowledged and discarded, one Nak until a good TLP arrives), with one
 addition. It tracks the occupancy of the header staging pool, counting TLPs
 that it has passed but that have not yet reached the pool, and treats a TLP
 that would find no staging space like one with a bad LCRC. NEXT_RCV_SEQ then
-does not advance and a Nak follows, so no TLP is lost or delivered twice.
-This happens only when the partner exceeds its credits, and the overflow
-counter records it.
+does not advance and a Nak follows, so no TLP is lost or delivered twice, and
+the overflow counter records it. An overflow follows when the partner exceeds
+its header credits, and also in the sustained stream described under Known
+limits.
 
 A TLP is committed only after its LCRC and its sequence number pass. Acks are
 coalesced. The block sends an Ack for NEXT_RCV_SEQ - 1 at the latest when the
@@ -343,9 +358,10 @@ Staging pool and header queues
 
 ``dll_rx_store`` sorts good TLPs by class. Each class's header queue is two
 64x64 register files side by side, 128 bits by 64 entries, written at most
-once per cycle. One staging pool of 24 headers, used by all three classes,
-stands in front of the header queues. Vendor-defined messages addressed to the
-block go to ``dll_config`` and never to a queue.
+once per cycle. One staging pool of 32 headers, used by all three classes,
+stands in front of the header queues (see Staging pool for its size).
+Vendor-defined messages addressed to the block go to ``dll_config`` and never
+to a queue.
 
 Data queue and regions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -363,9 +379,10 @@ completion  128    64
 ==========  =====  ===============
 
 Consecutive units of a region alternate between the halves, so two units can
-be written in one cycle, and a short skid absorbs two regions that want the
-same half in one cycle. The fclk side reads two units per cycle, one from
-each half, and aligns them to its segments.
+be written in one cycle, and a skid of 4 entries per half absorbs two regions
+that want the same half in one cycle. The simulations have filled at most 2
+of them. The fclk side reads two units per cycle, one from each half, and
+aligns them to its segments.
 
 Gray pointers
 ~~~~~~~~~~~~~
@@ -379,10 +396,20 @@ write pointer of each half one unit per cycle behind the commit. A 256-byte
 payload (16 units) is therefore published over 8 cycles.
 
 Each pointer counts to twice the depth it covers, so that a full half can be
-told from an empty one. A pointer whose count is not a power of two takes its
-codes symmetrically from the middle of the next larger reflected Gray code, so
-the wrap changes one bit too. The 96 codes of a posted half are codes 16 to
-111 of the 7-bit reflected Gray code.
+told from an empty one.
+
+====================================  =====================  ======================================
+Pointer                               States                 Code of pointer value v
+====================================  =====================  ======================================
+header queue (64 entries)             128                    G(v), 7 bits
+completion half (64 units)            128                    G(v), 7 bits
+non-posted half (16 units)            32                     G(v), 5 bits
+posted half (48 units)                96                     G(v + 16) XOR 7'b0011000
+====================================  =====================  ======================================
+
+G is the reflected Gray code. The posted code is the symmetric cut 16 to 111
+of the 7-bit code, so the wrap from 95 to 0 changes one bit as well, and the
+XOR makes pointer 0 code 0, which is the reset value on both sides.
 
 Egress and ordering
 ~~~~~~~~~~~~~~~~~~~
@@ -407,13 +434,11 @@ Class readies
 ~~~~~~~~~~~~~
 
 ``fab_rx_ready`` gives one bit per class, and each bit is advance permission
-for whole TLPs. The egress registers the readies and starts a TLP of class c
-in the beat of cycle n only if ``fab_rx_ready[c]`` was high in cycle n - 2.
-Once a TLP has started, its remaining beats follow without regard to the
-ready, because ``fab_rx_valid`` has no per-beat backpressure. After the
-fabric lowers a ready in cycle k, TLPs of that class can still start in
-cycles k and k + 1. The fabric must take them whole, which can be up to four
-headers and 76 payload dwords of the class.
+for whole TLPs. The egress registers the readies and chooses the next starts
+two cycles ahead of the beat, which is why the rule of the interface
+description, section Receive stream format, looks back two cycles. A start
+whose ready has fallen by the time of its beat is held back, and the other
+classes wait behind it.
 
 Credits
 -------
@@ -443,26 +468,28 @@ never limits.
 
 Credits return as the fabric side frees headers and units, which the lclk side
 sees through the synchronized read pointers. ``dll_credit`` sends an UpdateFC
-for a class when that class's total of allocated credits has changed. A
-pending UpdateFC carries the latest total, so at most one waits per class.
-``dll_config`` reports each configuration message it takes, and its credits
-(one posted header, and one posted data credit if it carried data) are
-returned then.
+for a class when that class's total of allocated credits has changed, taking
+the classes in round robin. The UpdateFC carries the newest total, so at most
+one waits per class, and it is not rate-limited. ``dll_config`` reports each
+configuration message when it takes the message, and its credits (one posted
+header, and one posted data credit if it carried data) are returned then.
+Configuration messages do not count in the ordering stamp.
 
 A class is sustained at the link rate only while its credit loop is shorter
 than the time its data credits cover at 32 bytes per cycle. That is 48 cycles
 for posted, 16 for non-posted and 64 for completion data. The loop includes
-the pointer crossing, the UpdateFC DLLP through the transmit pipeline, both
-PHYs and the partner's receive path. It is planned at about 25 cycles plus
-the PHY latency, to be confirmed from the RTL.
+the pointer crossing, 6 cycles from the UpdateFC request to its SDP at the
+pins, both PHYs and the partner's receive path up to its credit gate. The
+loop has not been measured with a PHY model.
 
 Configuration
 -------------
 
 The block is configured by posted vendor-defined messages routed by ID. A
-message whose header has message code 8'h7F in byte 7 and the block's vendor
-ID (16'hFFFE) in bytes 10 and 11 goes to ``dll_config``. Byte 12 holds the
-opcode, byte 13 the register address (a dword index) and byte 6 the tag.
+message goes to ``dll_config`` when its Fmt/Type is 8'h72 with Length 1 or
+8'h32, byte 7 holds message code 8'h7F and bytes 10 and 11 hold the block's
+vendor ID (16'hFFFE, byte 10 the high byte). Byte 12 holds the opcode, byte 13
+the register address (a dword index) and byte 6 the tag.
 
 ======  ===================  ======  =====================================
 Access  Fmt/Type             Opcode  Reply
@@ -476,12 +503,13 @@ The data dword of a read request is ignored.
 The reply is a message of Fmt/Type 8'h72 with Length 1, the same tag and the
 requester and target IDs swapped, 5 dwords in all. It waits in a one-TLP
 buffer, needs posted credit like any TLP and gets a sequence number. The
-framer takes it between two queue TLPs. The block takes a configuration
-message only when its reply buffer is free, so accesses are answered one at a
-time, in arrival order. A configuration message with the block's vendor ID
-and any other opcode, or a write without data, is consumed without effect and
-without reply, and its credits are returned. The registers are listed in the
-interface description.
+framer takes it between two queue TLPs. A received configuration message
+waits in a one-message buffer until ``dll_config`` takes it, which it does
+only when its reply buffer is free, so accesses are answered one at a time, in
+arrival order. A write without data or an unknown opcode is consumed without
+effect and without reply, and its credits are returned. What happens to a
+second message that finds the buffer full, and the registers, are given in
+the interface description.
 
 Link state
 ----------
@@ -492,14 +520,15 @@ Link state
 State          Entered when
 =============  ==========================================================================
 DL_Inactive    reset, or ``pipe_link_up`` falls in any state
-DL_Init        ``pipe_link_up`` has been seen low and then high since the last entry to DL_Inactive, and every receive queue is empty
+DL_Init        ``pipe_link_up`` has been seen low and then high since the last entry to DL_Inactive, and the receive side is empty (see Link loss without a reset)
 DL_Active      the InitFC exchange of every class is complete
 =============  ==========================================================================
 
-On entry to DL_Inactive the sequence numbers (NEXT_TRANSMIT_SEQ, NEXT_RCV_SEQ
-and ACKD_SEQ) restart at 0, the replay buffer is emptied and its TLPs are
-lost, and the partner's credits are cleared. ``fab_dl_up`` follows DL_Active
-through a register in lclk and a two-flop synchronizer in fclk.
+On entry to DL_Inactive the sequence numbers return to the values given in
+the interface description, section Resets at the ports, the replay buffer is
+emptied and its TLPs are lost, and the partner's credits are cleared.
+``fab_dl_up`` follows DL_Active through a register in lclk and a two-flop
+synchronizer in fclk.
 
 Link loss without a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,11 +538,14 @@ can deliver.
 
 * TLPs waiting in the transmit queue and the non-posted park stay there and
   are sent after DL_Active, with new sequence numbers.
-* TLPs in the replay buffer are lost with the link.
+* Granted TLPs still in the framer are flushed, and they are lost with the
+  TLPs in the replay buffer.
 * The receive queues keep delivering committed TLPs to the fabric.
 * A received TLP that is not yet committed is dropped.
 * The link stays in DL_Inactive until every receive queue and the staging
-  pool are empty, so that InitFC advertises only free space.
+  pool are empty and no TLP is open in the deframer, so that InitFC
+  advertises only free space. The configuration message buffer is not part
+  of this condition.
 
 If the fabric holds a class ready low, the link waits for it.
 
@@ -522,43 +554,69 @@ Resets
 
 lrst_n and frst_n are active low and asynchronous at the pins. The scan
 flip-flops have no asynchronous reset, so ``dll_reset`` synchronizes each
-reset pin with two flip-flops into both domains, and every register resets
-synchronously. ``lclk_rst`` is active while either pin is low, as seen in
-lclk, and ``fclk_rst`` the same in fclk.
+reset pin with two flip-flops, and every register resets synchronously. The
+fclk side takes frst_n directly and lrst_n from a second synchronizer behind
+the lclk one. The lclk side takes frst_n from a synchronizer behind the fclk
+one, but takes lrst_n only after the fclk side has seen it. lrst_n is
+synchronized into lclk, then into fclk, then back into lclk, so that
+``fab_tx_ready`` is low before the read side of the transmit queue resets. Each
+domain registers its combined reset before the reset tree.
 
-A reset of either domain alone therefore resets both domains. It empties both
+A reset of either pin alone therefore resets both domains. It empties both
 queues between the domains, loses every TLP in them and in the replay buffer,
-returns the registers to their reset values and takes the link to DL_Inactive.
-The partner must restart too, so ``pipe_link_down_req`` asks the PHY to take
-the link down while either reset is active. Both ends then restart from
-sequence number 0 with InitFC. No port accepts a transfer while the logic
-behind it is in reset. ``fab_tx_ready`` and ``fab_tx_np_ready`` stay low,
-``fab_rx_valid`` and ``fab_dl_up`` stay low, and the lanes carry idle.
+returns the registers to their reset values, clears the link to DL_Inactive
+and requests link down on ``pipe_link_down_req``, so that the partner
+restarts too. No port accepts a transfer while the logic behind it is in
+reset. The bounds on the outputs are given in the interface description,
+section Resets at the ports.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset pin must stay low long enough for its fall to reach each domain and
-for that domain to clear its deepest pipeline. In each domain this takes:
+A reset pin must stay low long enough for its fall to reach both domains and
+for each domain then to clear its deepest pipeline. The slowest route is that
+of lrst_n back into lclk:
 
-* 1 cycle, because the pin is sampled asynchronously,
-* 2 cycles through the two synchronizer stages,
+* up to 3 cycles through the synchronizer into lclk,
+* up to 3 fclk cycles through the synchronizer into fclk,
+* up to 3 cycles through the return synchronizer into lclk,
+* 1 cycle through the register that combines the resets,
 * 8 cycles for the deepest chain of registers that clear from the stage
   before them.
 
-Each reset pin must reach both domains, through a synchronizer in each
-direction, so each must be held low for 11 lclk cycles and for 11 fclk
-cycles. At the functional clocks that is 11 ns (11 fclk cycles take 9.2 ns).
-Both clocks must run while a reset pin is low. The testbench confirms the
-length with each reset alone and both together, from a random start state
-and at each cycle of a transfer between the clocks. The pipeline depth of 8
-is the planned ceiling and will be confirmed from the RTL.
+The minimum length of each pin, 24 lclk cycles, covers this route with
+margin. The rule is given with its conditions in the interface description,
+section Resets at the ports. The testbench checks the length with each reset alone and both together, from a
+random start state and at each cycle of a transfer between the clocks.
 
-After the pins rise, each domain leaves reset 2 to 3 of its own cycles later,
-so the two domains can leave reset up to 3 cycles of the slower clock apart.
-While either pin is low, both sides of every crossing are in reset, so both
-pointers of each crossing are cleared before either side moves again. A side
-that leaves reset first sees the other side's pointer at its reset value.
+Because every reset pin reaches both domains and is held for this length,
+both sides of every crossing are in reset together before either side moves
+again. A side that leaves reset first sees the other side's pointer at its
+reset value.
+
+Known limits
+------------
+
+The block has these limits as built.
+
+* A sustained stream of short TLPs of one class, with the fabric draining
+  promptly and credits returned promptly, fills the staging pool toward 64
+  minus the TLPs in the credit loop. A pool smaller than about 64 then
+  overflows, so the block sends Naks and the partner replays again and again.
+  No data is lost, because the sequence check treats the overflow like a bad
+  LCRC. Holding back the UpdateFC header total of a class while the pool is
+  above a threshold would avoid it, but this is not built (design review,
+  finding S7).
+* If the partner ignores its data credits, a data region can be overwritten
+  before the egress reads it, and the data is lost. Headers are protected by
+  the staging overflow rule, data is not.
+* A stream of non-posted TLPs alone runs at about one every 3 cycles (see
+  Decode and credit gate).
+* A non-posted start held back by its ready can hold back posted traffic
+  until that ready returns (see Class readies).
+* A DLLP whose SDP is in dword 7 is passed on in the next block's cycle 3.
+  If it and ``MAX_STARTS`` new DLLPs all end in that block, the last one is
+  lost.
 
 Sizes and margins
 -----------------
@@ -571,8 +629,9 @@ is both pipelines, both PHYs and the partner's Ack coalescing delay. At 32
 bytes per cycle, 16 KB covers 512 cycles of TLPs of the maximum payload. A
 minimum TLP takes 24 bytes of replay space, and 256 entries cover 160 cycles
 of back-to-back minimum TLPs at 1.6 per cycle. The block's own share of the
-round trip is the 7-cycle receive path and the transmit pipeline, so about
-145 cycles remain for the PHYs and the partner's Ack delay.
+round trip is 10 cycles from a grant to the STP at the pins and 5 cycles from
+an Ack's last symbol to the freed space, so about 145 cycles remain for the
+PHYs and the partner's Ack delay.
 
 Credits and queues
 ~~~~~~~~~~~~~~~~~~
@@ -586,37 +645,21 @@ Staging pool
 
 Back-to-back minimum TLPs arrive at 1.6 per cycle, and a header queue takes
 one per cycle. A burst of the 64 TLPs that one class's credits allow arrives
-in 40 cycles, during which the queue takes 40, so the pool must hold
-64 x (1 - 1 / 1.6) = 64 x 0.375 = 24 headers. While two classes have staged
-headers, two queues are written each cycle, which is more than the arrival
-rate, so the pool grows only while a single class has staged headers, and 24
-is the most that class can stage. When the queue of that class already holds
-entries, the partner has fewer credits, and the burst is shorter. The pool is
-common to the classes because only one class at a time can fill it.
+in 40 cycles. A header moves from the staging pool to its class's queue about
+5 cycles after its sequence check, so the queue takes one per cycle from cycle
+5 and has taken about 35 by the end of the burst. The pool therefore peaks
+near 64 - 35 = 29 headers, and 29 were seen in simulation.
+The pool has 32 entries, which leaves a margin of 3.
 
-Pipeline depths
-~~~~~~~~~~~~~~~
+While two classes have staged headers, two queues are written each cycle,
+which is more than the arrival rate, so the pool grows only while a single
+class has staged headers. The pool is common to the classes because only one
+class at a time can fill it. A smaller pool of 24 would need a bypass that
+writes a header into its queue in the cycle in which it passes the sequence
+check, and that bypass is not built.
 
-The depths below are planned and will be confirmed from the RTL.
-
-=====================================  ==========================
-Stage                                  Planned cycles
-=====================================  ==========================
-transmit ingress and queue write        2 fclk
-transmit queue pointer crossing        2 to 3 lclk
-queue read and output register         2 lclk
-decode                                 1 lclk
-credit gate                            1 lclk
-sequence number and LCRC               3 lclk
-packer                                 1 lclk
-wire stage and lane output registers   2 lclk
-lane input and destripe                2 lclk
-deframer and receive LCRC              4 lclk
-sequence check and commit              1 lclk
-staging and header queue write         1 to 2 lclk
-receive pointer crossing               2 to 3 fclk
-egress read and alignment              3 fclk
-=====================================  ==========================
+The bound holds for one burst. A sustained stream of one class can still
+fill the pool, as described under Known limits.
 
 Ack and UpdateFC turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,12 +673,17 @@ Cycle  Where the DLLP is
 =====  =========================================================================================
 0      last symbol at the ``pipe_rx`` pins
 1      lane input registers
-2      destriped block register
-3      DLLP located and its CRC checked, and the sequence map addressed from its sequence field in parallel
-4      decoded: the new credit limit registered, or the sequence map entry registered (dropped if the CRC failed)
-5      available credit updated, or replay space freed up to the entry's end
+2      destriped block, with the SDP positions found and registered as one-hot selects
+3      DLLP selected, its CRC syndrome formed and registered, and the sequence map addressed from its sequence field
+4      syndrome tested (a bad DLLP is dropped), DLLP decoded, sequence map entry registered
+5      available credit or replay space updated, and the DLLP CRC error pulse sent to its counter
 6      the gate decides with it
 =====  =========================================================================================
+
+The gate keeps registered per-class summaries, computed a cycle ahead for
+every grant outcome, so its grant settles about 266 ps after the clock edge
+(a synthesis estimate). The measured latencies of the block are given in the
+interface description, section Latencies.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -645,8 +693,7 @@ cycle for logic, wire and setup. A macro's clock-to-output delay is 218 ps in
 its typical-only view, which is taken as 240 ps with 10% added, so every
 macro output is registered beside its macro. The wires between the lane
 registers and the framer or deframer run up to 300 um and get a cycle of their
-own. The credit gate's inputs are all registered, and the LCRC takes three
-stages.
+own. The LCRC takes three stages.
 
 The ports leave 620 ps after the 350 ps input delay on the ``pipe_`` ports and
 433 ps after the 375 ps on the ``fab_`` ports, so both sides are registered at
@@ -655,7 +702,25 @@ their pins.
 Area
 ~~~~
 
-The standard cells come to about 9,000 um2 before scan and 10,000 um2 after.
+The figures below are estimates from synthesis and placement with ideal
+clocks and the macros' typical-only views. Synthesis with every module kept
+apart gives the following cell counts.
+
+==========  ========
+MAX_STARTS  Cells
+==========  ========
+1           165,060
+2           174,163
+3           189,140
+==========  ========
+
+Keeping the modules apart costs cells, and a flat synthesis at MAX_STARTS 2
+gives about 164,000, so the block is planned at about 165,000 cells. This
+exceeds the specification's ceiling of 100,000
+cells and sign-off's allowance of 1.5 times that, and the excess is open. The
+largest units are the receive store (about 31,000 cells), the packer (about
+24,600), the receive egress (about 22,000), the five LCRC engines (about
+21,000) and the receive queue (about 17,600).
 
 ==================  =====  ===============  ==========
 Macro               Count  Size (um)        Area (um2)
@@ -666,11 +731,12 @@ fakeram_256x64      8      16.72 x 42.0     5,618
 total               24                      about 9,645
 ==================  =====  ===============  ==========
 
-At a starting utilization of 52% of the core (cells, taps and macros), the
-core is (10,000 + 9,645) / 0.52, or about 38,000 um2. With the length 4.5
-times the height, the core is about 92 um high and 414 um long. These figures
-are estimates until the first synthesis, which fixes the height. RTL freeze
-then sets the length.
+The core is 558.9 um long and 124.2 um high (460 rows), 4.5 times as long as
+high. The cells, taps and macros of the MAX_STARTS 2 synthesis fill 51.8% of
+it at the start of placement, and 53.7% after placement. The earlier plan of
+414 um by 92 um assumed about 70,000 cells. This synthesis fixes the height,
+and the length stays until RTL freeze sets it. SLVT cells are 8.9% of the
+placed cells.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -730,19 +796,20 @@ cycle of their own.
 Test
 ----
 
-Every register is a scan flip-flop except the clock controllers' control
-registers and the first stage of each synchronizer. The control registers
-make the clock that shifts and captures, so shifting them would change the
-clock in use. The first stage of a synchronizer can capture a metastable
-value in capture mode, which no pattern can predict.
+Every register is a scan flip-flop except 174 that stay plain flip-flops:
+every register of the two clock controllers and the first stage of every
+synchronizer. The controllers make the clock that shifts and captures, so
+they must keep running while the chains shift. The first stage of a
+synchronizer can capture a metastable value in capture mode, which no pattern
+can predict, so a chain must not end on one.
 
-There are 16 chains. Each chain stays within one clock domain and is stitched
-by location, so no lockup latch is needed. The chains are divided between the
-lclk and fclk domains in proportion to their registers (planned at 14 and 2),
-to be fixed after the first synthesis. The scan flip-flop (SDFH) has only an
-inverted output, so the chains invert at every stage, and a bit that passes
-an odd number of flip-flops arrives at ``scan_out`` inverted. The clock gates'
-test enable is scan_en.
+There are 16 chains, 13 in lclk and 3 in fclk. Each chain stays within one
+clock domain, so no lockup latch is needed. The chains are stitched by
+location after a first global placement. Each one runs east along its band of
+the core and back west, so that it ends at the west end beside the scan pins.
+The scan flip-flop (SDFH) has only an inverted output, so the chains invert
+at every stage, and a bit that passes an odd number of flip-flops arrives at
+``scan_out`` inverted. The clock gates' test enable is scan_en.
 
 Verification
 ------------
@@ -808,6 +875,7 @@ Sign-off
 
 The design is judged at the slow and fast corners in every mode with
 extracted parasitics, together with equivalence, clock-domain crossings,
-electrical rules, the power grid and IR drop, DRC and LVS. No synthesis or
-layout has been run yet, so every area, timing and power figure on this page
-is planned and will be confirmed by the first runs.
+electrical rules, the power grid and IR drop, DRC and LVS. The design has
+been synthesized and placed but not routed, so the area and outline figures
+on this page are estimates from ideal clocks and the macros' typical-only
+views, and the power figures are still planned.
