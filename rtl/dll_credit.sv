@@ -332,7 +332,17 @@ module dll_credit
   logic [11:0] alloc_data [3];
   logic [7:0] sent_hdr [3];
   logic [11:0] sent_data [3];
+  logic [7:0] offered_hdr;
+  logic [11:0] offered_data;
   logic [3:0] changed;
+
+  // The DLLP builder loads fc_hdr and fc_data one cycle before fc_taken, and
+  // a waiting UpdateFC is refreshed every cycle, so record what was offered
+  // in the load cycle rather than the value present at fc_taken.
+  always_ff @(posedge clk) begin
+    offered_hdr <= fc_hdr;
+    offered_data <= fc_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || inactive) begin
@@ -453,8 +463,8 @@ module dll_credit
           if (fc_request) begin
             if (fc_taken) begin
               fc_request <= 1'b0;
-              sent_hdr[fc_class] <= fc_hdr;
-              sent_data[fc_class] <= fc_data;
+              sent_hdr[fc_class] <= offered_hdr;
+              sent_data[fc_class] <= offered_data;
             end else begin
               // a waiting UpdateFC carries the latest total
               case (fc_class)

@@ -12,6 +12,7 @@ module dll_reset (
   logic fclk_own_reset;
   logic lclk_reset_in_fclk;
   logic fclk_reset_in_lclk;
+  logic lclk_reset_returned;
 
   // pin resets into their own domains
   dll_sync #(
@@ -51,9 +52,20 @@ module dll_reset (
     .q   (fclk_reset_in_lclk)
   );
 
+  // The lclk side takes its own reset only after fclk has seen it, so that
+  // fab_tx_ready is low before the read side of the transmit queue resets.
+  dll_sync #(
+    .WIDTH (1)
+  ) u_lrst_return (
+    .clk (lclk),
+    .rst (1'b0),
+    .d   (lclk_reset_in_fclk),
+    .q   (lclk_reset_returned)
+  );
+
   // register the combined resets before their trees
   always_ff @(posedge lclk) begin
-    lclk_rst <= lclk_own_reset || fclk_reset_in_lclk;
+    lclk_rst <= lclk_reset_returned || fclk_reset_in_lclk;
   end
 
   always_ff @(posedge fclk) begin
