@@ -55,8 +55,8 @@ reason = "the same reset synchronizers, whose second stages lie on scan chains i
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.u_lrst_sync.second_stage", "u_reset.u_frst_sync.second_stage"]
-reason = "each domain's synchronized reset into the other domain, through a dll_sync there"
+from = ["u_reset.u_lrst_sync.second_stage", "u_reset.u_frst_sync.second_stage", "u_reset.u_lrst_to_fclk.second_stage"]
+reason = "each domain's synchronized reset into the other domain through a dll_sync there, and lrst_n back into lclk once fclk has seen it"
 
 [[crossing]]
 scheme = "synchroniser"
