@@ -20,6 +20,7 @@ first placement            global placement    -229 / -466      not recorded    
 controller select pins     global placement    -488 / -717      -416.3 / -304.8        -395      0.10      --     27,500
 placement, MAX_STARTS 2    global placement    -251 / -369      -34.7 / -31.3          -7        0.10      --     26,817
 placement, later RTL       global placement    -228 / -253      -23.9 / -21.9          -7        0.10      --     26,990
+placement, integrated RTL  global placement    -3.7 / +31.5     -0.004 / 0             --        0.096     --     --
 controller regions         global placement    -7 / +1          -0.014 / 0             -7        0.10      --     27,283
 =========================  ==================  ===============  =====================  ========  ========  =====  ==========
 
@@ -35,3 +36,4 @@ The records below say what each run decided.
    crossings
    controller_regions
    equivalence
+   placement_integrated
