@@ -36,9 +36,9 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --floorplan-def $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl
 
 lock-bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)
 
-# What CI runs on every landing. The equivalence check and the early sign-off
+# What CI runs on every landing; mutants run since the bench passes. The equivalence check and the early sign-off
 # run side by side, since together they take most of the time.
 ci:
 	@test -n "$(RTL_FILES)" || (echo "ci: design.json lists no RTL files"; exit 1)
