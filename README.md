@@ -77,7 +77,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command on the lock, design and testbench checks, the
+It runs the sign-off command on the lock, design, testbench and mutant checks, the
 flow through global placement, the floorplan and scan check, the equivalence
 check of the placed netlist against the RTL, and the early sign-off run on the
 placed layout. It takes about 20 minutes with six threads.
