@@ -84,3 +84,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flip-flops for scan flops and stitches 16 chains after placement"
+
+# Capture mode at the top level: pulse count and timing of each clock controller
+[[extra_bench]]
+top = "sokolov_dll_capture_tb"
+files = ["tb/macros/fakeram_256x64.v", "tb/macros/fakeregfile_128x64.v", "tb/macros/fakeregfile_64x64.v", "tests/bench/sokolov_dll_capture_tb.sv"]
+plusargs = ["+test=fclk", "+test=lclk"]
