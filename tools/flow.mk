@@ -4,9 +4,18 @@ SYNTHESIS := gatesyn
 ROUTER := laypnr
 EQUIVALENCE := eqcheck
 
+# The macros have one typical view, which both corners read, so the second reading is let pass.
+# The kit's fast RVT XOR and XNOR cells carry unate arcs beside the slow view's non-unate one,
+# and the extra arcs are passed by (STA-1122). The clock pins' own nets get no tree on purpose (CTS-9354).
+# With both corners loaded, reports that name no corner take the slow one (STA-1556), and the unread
+# receive datak inputs count as untimed (STA-9764), which the stages check by their own rule. The
+# technology LEF's density rules for the Pad layer have no steps, which the router reads as none (DRT-9890).
+# The kit's technology LEF has no antenna rules, so the antenna check has nothing to find (ANT-9700).
+ROUTER_ALLOW := --allow 'STA-1140,STA-1122,CTS-9354,STA-1556,STA-9764:first pipe_rx_datak,DRT-9890,ANT-9700'
+
 # laypnr stops where a run would drop or guess something, with the run's checks in a record
 ROUTER_RUN = FLOW_STAGE=$(1) FLOW_HOOK=tools/router_checks.tcl \
-  $(ROUTER) --no-guess --run-record $(FLOW_DIR)/$(1).record.json -exit flow/$(1).tcl
+  $(ROUTER) --no-guess $(ROUTER_ALLOW) --run-record $(FLOW_DIR)/$(1).record.json -exit flow/$(1).tcl
 
 $(FLOW_DIR)/1_synth.v: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) | $(FLOW_DIR)
 	@echo "synthesis: MAX_STARTS=$(MAX_STARTS), $(THREADS) threads"
@@ -37,6 +46,57 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tc
 	@grep -E "^(place|scan):" $(FLOW_DIR)/3_place.log
 
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+	@echo "cts: $(FLOW_DIR)"
+	CORNERS="slow fast" SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call ROUTER_RUN,cts) > $(FLOW_DIR)/4_cts.log 2>&1 || (tail -30 $(FLOW_DIR)/4_cts.log; exit 1)
+	@grep -E "^cts:" $(FLOW_DIR)/4_cts.log
+
+$(FLOW_DIR)/4_cts.def $(FLOW_DIR)/4_cts.v: $(FLOW_DIR)/4_cts.odb
+
+# Later stages time hold at both corners
+LATE_STAGE = CORNERS="slow fast" SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+	@echo "route: $(FLOW_DIR)"
+	$(LATE_STAGE) $(call ROUTER_RUN,route) > $(FLOW_DIR)/5_route.log 2>&1 || (tail -30 $(FLOW_DIR)/5_route.log; exit 1)
+	@grep -E "^route:" $(FLOW_DIR)/5_route.log
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+	@echo "eco: $(FLOW_DIR)"
+	$(LATE_STAGE) $(call ROUTER_RUN,eco) > $(FLOW_DIR)/5_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco.log; exit 1)
+	@grep -E "^eco:" $(FLOW_DIR)/5_eco.log
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+	@echo "final: $(FLOW_DIR)"
+	$(LATE_STAGE) $(call ROUTER_RUN,final) > $(FLOW_DIR)/6_final.log 2>&1 || (tail -30 $(FLOW_DIR)/6_final.log; exit 1)
+	@grep -E "^final:" $(FLOW_DIR)/6_final.log
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+
+# Hand-off views, each corner's timing view in a session of its own
+VIEW_DIR ?= $(FLOW_DIR)/views
+# The timing views leave out the exceptions that end inside the block (LPN-0006), which makes them
+# tighter than the block, never looser.
+VIEW_RUN = VIEW_DIR=$(VIEW_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(ROUTER) --no-guess $(ROUTER_ALLOW) --allow LPN-0006 -exit flow/views.tcl
+
+$(VIEW_DIR)/sokolov_dll_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)
+	VIEW=liberty CORNERS=$* $(VIEW_RUN) > $(VIEW_DIR)/liberty_$*.log 2>&1 || (tail -30 $(VIEW_DIR)/liberty_$*.log; exit 1)
+
+$(VIEW_DIR)/sokolov_dll.lef: $(FLOW_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)
+	VIEW=abstract CORNERS="slow fast" $(VIEW_RUN) > $(VIEW_DIR)/abstract.log 2>&1 || (tail -30 $(VIEW_DIR)/abstract.log; exit 1)
+
+$(VIEW_DIR)/sokolov_dll_%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)
+	VIEW=sdc MODE=$* CORNERS="slow fast" $(VIEW_RUN) > $(VIEW_DIR)/sdc_$*.log 2>&1 || (tail -30 $(VIEW_DIR)/sdc_$*.log; exit 1)
+
+$(VIEW_DIR)/sokolov_dll.%: $(FLOW_DIR)/6_final.%
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
 
 $(FLOW_DIR)/timing_%.txt: $(FLOW_DIR)/3_place.odb flow/report.tcl $(SDC_FILES)
 	SDC=constraints/$*.sdc MODE=$* FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
