@@ -10,7 +10,7 @@ CONFIG := signoff/sokolov_dll.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth units floorplan place timing equivalence early check-floorplan lock-bench ci clean picture
+.PHONY: all synth units floorplan place cts route eco final views signoff timing equivalence early check-floorplan lock-bench ci clean picture
 
 all: place
 
@@ -25,6 +25,17 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 place: $(FLOW_DIR)/3_place.odb
 
+cts: $(FLOW_DIR)/4_cts.odb
+
+route: $(FLOW_DIR)/5_route.odb
+
+eco: $(FLOW_DIR)/5_eco.odb
+
+final: $(FLOW_DIR)/6_final.odb
+
+# Hand-off views: GDS, abstract, timing views of both corners, scan-inserted netlist, parasitics, constraints of the three modes and pin orders
+views: $(addprefix $(FLOW_DIR)/views/sokolov_dll,.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc _capture.sdc)
+
 timing: $(FLOW_DIR)/timing_func.txt $(FLOW_DIR)/timing_capture.txt
 
 equivalence: $(FLOW_DIR)/equivalence.pass
@@ -36,7 +47,7 @@ check-floorplan: $(FLOW_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --floorplan-def $(FLOW_DIR)/2_floorplan.def --settings flow/settings.tcl
 
 lock-bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)
 
 # What CI runs on every landing; mutants run since the bench passes. The equivalence check and the early sign-off
 # run side by side, since together they take most of the time.
@@ -48,6 +59,15 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) -j2 equivalence early
 
+# Whole sign-off of the routed block, then the project's own checks. Each
+# runs even if the other fails, and the target fails if either does.
+SIGNOFF_THREADS ?= 4
+signoff: views
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_DIR)
 
@@ -55,6 +75,8 @@ include tools/flow.mk
 -include model/model.mk
 -include tools/sim.mk
 -include tools/bench.mk
+-include scripts/checks.mk
+-include tools/checks.mk
 
 # Picture of the placed layout
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl

@@ -106,7 +106,9 @@ the time that scan_en must stay low and what a rise of scan_en does are given
 in the interface description, section Test. Set test_mode and the pulse
 counts during shift and keep them stable through the capture. Switch between
 func and test modes only while scan_en is low and the block is in reset or
-idle. The block's constraints hold each controller's select by case analysis
+idle. The controllers' own registers are reset only while test_mode is low,
+so after power-up keep test_mode low for a few cycles of both fast clocks
+before you enter a test mode. The block's constraints hold each controller's select by case analysis
 on the pins named in the specification, section Modes, and you need the same
 case analysis if you time the block's netlist flat in the chip.
 
@@ -180,7 +182,7 @@ GDS                  the routed block, merged with the kit's cells and the macro
 LEF                  outline, pins on their layers, obstructions and the M9 supply pins
 Liberty              timing model of the block at the slow and the fast corner
 netlist              the final scan-inserted netlist
-SPEF                 extracted parasitics at the slow and the fast corner
+SPEF                 extracted parasitics (the kit has one set of wire rules for both corners)
 SDC                  one file per mode (func, shift, capture)
 pin orders           one file each for the PHY edge, the fabric edge and the test end
 ===================  =================================================================

@@ -262,6 +262,12 @@ kind in one block count once.
 Each Nak leads to a replay by the partner, so an overflow costs throughput,
 not data.
 
+The receiver reads the control flag of the first and the last byte of each
+dword only, where STP, SDP, END and EDB can stand. The flags of the two middle
+bytes (lanes 1, 2, 5 and 6, ``pipe_rx_datak`` bits 4 to 11 and 20 to 27) are
+not read, so a control symbol there is taken as data, and the LCRC or the
+DLLP CRC rejects the packet.
+
 Resets at the ports
 -------------------
 

@@ -88,8 +88,9 @@ foreach {group count} {rx_data 4 rx_header 6 tx_queue 4 seq_map 2 replay 8} {
 }
 
 # Place a group as columns west to east. Columns pair up with their pin
-# edges facing across one channel, the west one mirrored; a last odd column
-# is mirrored too and keeps its own channel on the east. In two tiers the
+# edges facing across one channel, the west one mirrored; a last odd column,
+# and every column of a master that must stay mirrored, is mirrored too and
+# keeps its own channel on the east. In two tiers the
 # macros of one word (consecutive names) stand side by side across the
 # channel, so that they share their address logic there.
 proc place_macro_columns {instances tiers x_start} {
@@ -111,13 +112,19 @@ proc place_macro_columns {instances tiers x_start} {
     }
     if {[llength $words] % 2} { lappend columns [lindex $words end] }
   }
+  global mirrored_macro_masters macro_lattice_origin macro_track_lattice
   set x $x_start
+  set open_channel 0
   for {set c 0} {$c < [llength $columns]} {incr c} {
     set column [lindex $columns $c]
     set master [[lindex $column 0] getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
-    set east_of_pair [expr {$c % 2 == 1}]
+    set east_of_pair [expr {$open_channel && [$master getName] ni $mirrored_macro_masters}]
+    if {[$master getName] in $mirrored_macro_masters} {
+      set x [expr {$macro_lattice_origin + ceil(($x - $macro_lattice_origin) / $macro_track_lattice - 1e-6) * $macro_track_lattice}]
+    }
+    set open_channel [expr {!$east_of_pair}]
     set orientation [expr {$east_of_pair ? "R0" : "MY"}]
     set y $top
     foreach inst $column {
@@ -126,18 +133,14 @@ proc place_macro_columns {instances tiers x_start} {
       $inst setPlacementStatus FIRM
       set y [expr {$y - $macro_tier_gap}]
     }
-    set x [expr {$x + $width}]
-    if {$east_of_pair || $c == [llength $columns] - 1} {
-      set x [expr {$x + ($east_of_pair ? $macro_back_gap : $macro_pin_channel)}]
-    } else {
-      set x [expr {$x + $macro_pin_channel}]
-    }
+    set x [expr {$x + $width + ($east_of_pair ? $macro_back_gap : $macro_pin_channel)}]
   }
   return $x
 }
 
 # Place the receive queues at the west, under the fab_rx_ pins
 set x [expr {$core_margin + $west_test_strip}]
+set macro_lattice_origin $x
 set rx_west $x
 set x [place_macro_columns [dict get $groups rx_data] 2 $x]
 set x [place_macro_columns [dict get $groups rx_header] 2 $x]

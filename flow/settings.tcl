@@ -21,6 +21,17 @@ set macro_back_gap 2.16
 set macro_tier_gap 0.48
 set macro_group_gap 8.64
 set macro_halo 1.0
+
+# The router reaches the pins of the 128-word register file on a west edge
+# only through its supply stripes, which start 48 nm inside, so it always
+# stands mirrored with its pins to the east
+set mirrored_macro_masters {fakeregfile_128x64}
+
+# Its columns also stand on a lattice of the vertical tracks' common pitch
+# (36, 48, 64 and 80 nm), counted from the west end of the macro rows, where
+# its pins route clean. Off the lattice the router lands vias on the pins
+# from tracks that lie next to the ends of those stripes.
+set macro_track_lattice 2.88
 set west_test_strip 12.96
 
 # Pins
@@ -49,3 +60,36 @@ set clock_layers {M4 M7}
 set placement_density 0.62
 set occ_region_width 12.0
 set occ_region_depth 8.1
+
+# Clock trees
+set clock_estimate_layer M5
+set clock_pin_buffer BUFx12f_ASAP7_75t_SL
+set pin_buffer_inset 3.0
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_cluster_size 16
+set clock_cluster_diameter 30
+set clock_max_skew 40
+set clock_max_slew 50
+
+# Macros clock ahead of the registers by the lead, for their input hold
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_lead 40
+set macro_buffer_delay 25
+set macro_arrival_window 20
+
+# Repair
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+set route_setup_margin 5
+set route_iterations 64
+
+# Timing ECO
+set eco_rounds 3
+set eco_setup_margin 0
+
+# Fill
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -14,12 +14,37 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-# Read the slow corner
-foreach vt $lib_flavours {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+# Read the slow corner, and the fast one too where a stage repairs hold
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set corner_libraries {slow SS fast FF}
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set suffix [dict get $corner_libraries $corner]
+  foreach vt $lib_flavours {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty {*}$corner_option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
   }
 }
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
+
+# Stop on any endpoint that the constraints leave untimed. Inputs that no
+# cell reads are left out: with both corners loaded the timer lists those
+# that have a delay against the tree as endpoints.
+proc check_timed_endpoints {stage} {
+  with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+  set untimed {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning*" $name] || [string match {\[*} $name]} continue
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"
+        && ![llength [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]]} continue
+    lappend untimed $name
+  }
+  if {[llength $untimed]} { error "$stage: [llength $untimed] endpoints are not timed, first [lindex $untimed 0]" }
+  puts "$stage: every endpoint is timed"
 }

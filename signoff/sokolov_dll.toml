@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/3_place.def"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 # Modes: the first is the main one
 [[mode]]
@@ -90,3 +91,12 @@ reason = "the flow swaps the flip-flops for scan flops and stitches 16 chains af
 top = "sokolov_dll_capture_tb"
 files = ["tb/macros/fakeram_256x64.v", "tb/macros/fakeregfile_128x64.v", "tb/macros/fakeregfile_64x64.v", "tests/bench/sokolov_dll_capture_tb.sv"]
 plusargs = ["+test=fclk", "+test=lclk"]
+
+# Inputs that the design never reads
+[[allow]]
+what = "unread_input"
+names = ["pipe_rx_datak[4]", "pipe_rx_datak[5]", "pipe_rx_datak[6]", "pipe_rx_datak[7]",
+         "pipe_rx_datak[8]", "pipe_rx_datak[9]", "pipe_rx_datak[10]", "pipe_rx_datak[11]",
+         "pipe_rx_datak[20]", "pipe_rx_datak[21]", "pipe_rx_datak[22]", "pipe_rx_datak[23]",
+         "pipe_rx_datak[24]", "pipe_rx_datak[25]", "pipe_rx_datak[26]", "pipe_rx_datak[27]"]
+reason = "control flags of the two middle bytes of each dword, where no control symbol can stand, since every packet starts and ends on a dword boundary"

@@ -1,0 +1,165 @@
+# Clock trees
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $flow_dir/3_place.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# Run the tool layer's hook, which names the checks that end the run
+if {[info exists ::env(FLOW_HOOK)]} { source $::env(FLOW_HOOK) }
+
+# Estimate clock wires on M5, where the trunks are routed, instead of the platform's average layer
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# Use the low-threshold flavour of the controllers' clock muxes and gates,
+# which stand on every clock path ahead of the tree
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match "u_?clk_occ.*" [$inst getName]] || ![regexp {^(AO22|ICG)x[0-9]+_ASAP7_75t_R$} $master]} continue
+  $inst setDoNotTouch 0
+  $inst swapMaster [$db findMaster [string map {_R _SL} $master]]
+  $inst setDoNotTouch 1
+}
+
+# Drive each fast clock's controller from one buffer at its pin. The tree
+# builder would otherwise balance the controllers' own registers against
+# the whole tree and put three levels ahead of the controller.
+set pin_nets {}
+foreach clock {lclk fclk} {
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set y [expr {$y < [[$block getCoreArea] yMax] / 2.0 / $dbu ? $y + $pin_buffer_inset : $y - $pin_buffer_inset}]
+  insert_buffer -net $clock -buffer_cell $clock_pin_buffer -location [list $x $y] -buffer_name ${clock}_pin_buffer -net_name ${clock}_pin
+  lappend pin_nets $clock [get_full_name [get_nets ${clock}_pin*]]
+}
+detailed_placement
+
+# Take the macros' clock pins off their nets for now, so that the tree
+# balances the registers alone
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name $macro_clock_pins {
+    set term [$inst findITerm $pin_name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set clock [get_name [lindex [get_property [get_pins [$inst getName]/$pin_name] clocks] 0]]
+    lappend macro_pins [list $term $clock]
+    $term disconnect
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
+
+# Build the trees below the controllers with low-threshold buffers. Gates
+# are copied out to the leaves, so that gated registers need no subtree.
+set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr root_only -skip_nets $pin_nets
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters -clone_clock_gates
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the mean register arrival of each tree root at the slow corner
+proc late_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value > 1e6} { return "" }
+  return $value
+}
+set mean_arrival [dict create]
+foreach clock {lclk fclk} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match "*/CLK" [get_full_name $pin]]} continue
+    set value [late_arrival $pin]
+    if {$value eq ""} continue
+    set sum [expr {$sum + $value}]
+    incr count
+  }
+  dict set mean_arrival $clock [expr {$sum / $count}]
+  puts [format "cts: %s registers arrive at %.1f ps on average (%d)" $clock [dict get $mean_arrival $clock] $count]
+}
+
+# Give each macro clock pin a buffer beside it, fed from an early branch of
+# its domain's tree: the nearest tree buffer whose output leads the mean
+# register arrival by about the macro lead and one buffer's delay, or by up
+# to three windows more where the tree has no such buffer near. One buffer for
+# several macros would drive a long wire along the macro row.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match "clkbuf_*" [$inst getName]]} continue
+  set output [get_pins [$inst getName]/Y]
+  set arrival [late_arrival $output]
+  if {$arrival eq ""} continue
+  lappend tree_buffers [list $inst [lmap c [get_property $output clocks] { get_name $c }] $arrival]
+}
+set index 0
+foreach pair $macro_pins {
+  lassign $pair term clock
+  lassign [$term getAvgXY] found x y
+  set target [expr {[dict get $mean_arrival $clock] - $macro_clock_lead - $macro_buffer_delay}]
+  set best ""
+  set best_cost 1e12
+  foreach entry $tree_buffers {
+    lassign $entry inst clocks arrival
+    if {$clock ni $clocks || $arrival > $target + $macro_arrival_window || $arrival < $target - 3 * $macro_arrival_window} continue
+    lassign [$inst getLocation] ix iy
+    set cost [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$cost < $best_cost} {
+      set best $inst
+      set best_arrival $arrival
+      set best_cost $cost
+    }
+  }
+  set pin_name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  if {$best eq ""} { error "cts: no tree buffer of $clock arrives near [format %.1f $target] ps for $pin_name" }
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] "macro_clock_buffer_$index"]
+  set branch [odb::dbNet_create $block "macro_clock_$index"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm Y] connect $branch
+  $term connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s (%s) on %s at %.1f ps, %.0f um away" $pin_name $clock [$best getName] $best_arrival \
+    [expr {$best_cost / double($dbu)}]]
+  incr index
+}
+detailed_placement
+global_connect
+
+# Report the trees at the slow corner, macros included
+estimate_parasitics -placement
+foreach clock {lclk fclk} {
+  set registers [lmap pin [all_registers -clock $clock -clock_pins] { late_arrival $pin }]
+  set registers [lsearch -all -inline -not $registers ""]
+  puts [format "cts: %s clock pins %d, latest %.1f ps, earliest %.1f ps" $clock [llength $registers] \
+    [tcl::mathfunc::max {*}$registers] [tcl::mathfunc::min {*}$registers]]
+}
+
+# Time the port budgets against the built trees
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners, and legalize
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+check_timed_endpoints cts
+
+# Save the stage
+write_db $flow_dir/4_cts.odb
+write_def $flow_dir/4_cts.def
+write_verilog $flow_dir/4_cts.v
+puts "cts: saved $flow_dir/4_cts.odb, .def and .v"
