@@ -1,0 +1,174 @@
+Project checks
+==============
+
+The sign-off command judges timing, electrical rules, the power grid, DRC,
+LVS and the testbench. A few targets of the specification lie outside what it
+measures, and the project checks them with its own short scripts. They run on
+the final layout in ``build/flow`` beside the sign-off command when you run
+``make signoff``, and you can run them alone with::
+
+    make checks
+
+``checks`` runs every check below, goes on after a failure, and fails at the
+end if any check failed. Each script prints its figures as it runs and ends
+with a ``PASS`` or ``FAIL`` line. A missing input, tool or report section, or
+a line that cannot be parsed, is a failure, never a pass.
+
+Checks
+------
+
+==================  ================================  ============================================  ======================
+Target              Script                            Checks                                        Limit
+==================  ================================  ============================================  ======================
+check-scan          scripts/check_scan_chains.py      shift through all 16 chains in simulation     every bit, exact latency
+check-clock-skew    scripts/check_clock_tree.tcl,     clock arrival at the registers, per domain,   skew 80 ps, insertion
+                    scripts/check_clock_skew.py       mode and corner                               delay 350 ps
+check-clock-slew    scripts/check_clock_tree.tcl,     slew at every pin of the clock trees          the SDC's clock path
+                    scripts/check_clock_slew.py                                                     limit
+check-vt-share      scripts/check_vt_share.py         SLVT cells among the standard cells           35%
+check-outline       scripts/check_outline.py          die, core, length against height, starting    4.5 within 2%, 52%
+                                                      utilization                                   within 2 points
+occ-sim             (simulator rules)                 clock controllers: pulse count, spacing and   exact
+                                                      no runt pulse
+xprop-sim           (simulator rules)                 four-state run of the RTL from unknown state  no unknown output
+check-xprop-final   tests/xprop/dll_xprop_tb.sv       the same bench on the final netlist           no unknown output
+==================  ================================  ============================================  ======================
+
+Inputs
+------
+
+The inputs are make variables, so you can point a check at another stage.
+
+================  ===============================  ==========================================
+Variable          Default                          Used by
+================  ===============================  ==========================================
+FINAL_V           build/flow/6_final.v             scan, SLVT share, four-state run
+FINAL_DEF         build/flow/6_final.def           clock checks, outline
+FINAL_SPEF        build/flow/6_final.spef          clock checks
+CLOCK_PARASITICS  ``$(FINAL_SPEF)``                clock checks; ``placement`` estimates wires
+FLOORPLAN_DEF     build/flow/2_floorplan.def       outline (starting utilization)
+FLOW_SETTINGS     flow/settings.tcl                outline, clock checks
+CHECK_JOBS        3                                parallel timing sessions, simulator threads
+================  ===============================  ==========================================
+
+Work files go to ``build/checks``. For example, to check the chains of the
+placed netlist, or the clock trees before routing::
+
+    make check-scan FINAL_V=build/flow/3_place.v
+    make check-clock-skew FINAL_DEF=build/flow/4_cts.def CLOCK_PARASITICS=placement
+
+Scan shift
+----------
+
+The script traces each chain in the netlist from ``scan_in[i]`` to
+``scan_out[i]``, through the SI pin and the QN or Q output of each flip-flop
+and through any buffers and inverters between them. It counts the flip-flops
+and the inversions. ASAP7's scan flip-flop has only QN, so a chain with an odd
+number of flip-flops inverts. A chain that forks, ends at the wrong port or
+passes a flip-flop twice fails, and so does a scan flip-flop that lies on no
+chain.
+
+It then writes a bench that resets the clock controllers in functional mode,
+holds ``test_mode`` and ``scan_en`` high, and clocks ``tclk`` at 100 MHz
+while the fast clocks run. Each chain gets a walking one, a walking zero and
+random bits for its length plus 256 cycles. The bench records ``scan_out``
+before each rising edge, and the script compares every bit after the chain's
+latency with the input, inverted where the chain inverts. The simulation is
+four-state, so an unknown bit is a mismatch.
+
+The bench uses the kit's RVT cell models, renamed for the LVT and SLVT
+cells, with a 10 ps delay on every flip-flop output. The clock trees are
+zero-delay in this simulation, and without that delay a flip-flop on a deeper
+branch would take the value its neighbour has just launched. The simulation
+therefore checks connection and logic, not timing, which the shift mode's
+timing covers.
+
+Clock arrival and skew
+----------------------
+
+One timing session for each mode (``func``, ``shift``, ``capture``) and corner
+(SS and FF) reads the layout, one corner's Liberty, the mode's SDC and the
+extracted parasitics, and propagates the clocks. The session walks each
+clock from its port through buffers, clock gates and muxes to the register
+clock pins, and writes the arrival (late, rising edge) at each register and
+the slew at each pin of the walk to ``build/checks/clock``.
+
+A register belongs to the lclk or fclk domain when its clock pin lies below
+that domain's clock controller (``u_lclk_occ``, ``u_fclk_occ``). In shift
+mode, tclk reaches both domains, and each domain is judged on its own.
+
+==================  =========================================================
+Figure              Meaning
+==================  =========================================================
+insertion delay     largest arrival at a flip-flop or macro clock pin,
+                    through the controller, less the arrival at the first
+                    cell behind the clock port
+skew                largest minus smallest arrival over the domain's
+                    flip-flops
+macros              arrival range at the macro clock pins, printed apart
+==================  =========================================================
+
+The arrival at the first cell behind the port is taken off because the SDC
+puts the neighbour's driver on every input, and its delay lies outside the
+block. Skew counts flip-flops only, because the macros are clocked from an early
+branch on purpose to cover their hold time. The controllers' own registers on
+the raw clocks are left out of both figures. A domain register that gets no
+clock, or a clock other than the mode's, fails the check.
+
+Clock slew
+----------
+
+The same reports give the slew, the worse of rise and fall, at every pin that
+a clock reaches in that mode: buffer and gate pins, the controllers' muxes
+and the register clock pins. The limit is the one the SDC sets with
+``set_max_transition -clock_path``, recorded as the SDC is read, sourced files
+included. If the SDC sets none, the check fails and says so.
+
+SLVT share and outline
+----------------------
+
+The SLVT share counts instances of the final netlist by their threshold
+flavour. Tap, fill and decap cells are left out, and so are the macros. Tie
+cells count as standard cells.
+
+The outline check reads the die and the rows of the final DEF and the flow
+settings. The core is the bounding box of the rows. It checks that the core's
+length is 4.5 times its height within 2%, that the margin around the core is
+the settings' margin on every side, and that the die and core equal those of
+the floorplan. It reports the starting utilization of the floorplan (cells,
+taps and macros over the core) against 52% within 2 points, and prints the
+die's own ratio and the final utilization.
+
+Bad inputs
+----------
+
+``make checks-selftest`` runs each check on an input that it must reject, and
+fails if any check passes. The bad inputs are derived from the current final
+files in ``build/checks/selftest``.
+
+=========================  ===================================================
+Case                       Bad input
+=========================  ===================================================
+selftest-scan-cut          SI of the middle flip-flop of chain 5 tied low
+selftest-scan-enable       SE of the middle flip-flop of chain 3 tied low, which
+                           only the simulation sees
+selftest-outline           die 5% longer than the floorplan's
+selftest-vt-share          every RVT cell turned SLVT
+selftest-missing-netlist   a netlist that does not exist
+selftest-clock-skew        one report with every register at 200 ps, which must
+                           pass, then one lclk flip-flop at 300 ps
+selftest-clock-slew        the same report with a 60 ps limit and every tree pin
+                           at 20 ps, which must pass, then one lclk pin at 75 ps
+selftest-xprop-final       ``fab_tx_ready`` left undriven
+=========================  ===================================================
+
+Limits of the checks
+--------------------
+
+The scan simulation does not check shift timing or hold on the chains. The
+four-state run on the final netlist can report unknowns that the RTL does
+not have, because gate-level models are more pessimistic. The clock walk
+follows every output of a gate or mux that a clock enters, and stops at
+registers and macros. Arrivals carry the SDC's late derate of 5%, so skew
+and insertion delay read 5% above the nominal tree. Skew is the spread of
+late arrivals, not late against early.
