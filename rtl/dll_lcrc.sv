@@ -91,16 +91,18 @@ module dll_lcrc #(
 
     // Invert the first four message bytes when the piece starts a TLP, so
     // that a zero initial state gives the same result as zlib's all-ones one.
+    // Find the first dword by comparison inside the loop, because the mutant
+    // check simulates a part-select write at a variable base wrongly.
     always_comb begin
       placed = '0;
       for (int dword = 0; dword < 8; dword++) begin
         if (3'(dword) >= low && 3'(dword) <= high) begin
           placed[16+32*dword +: 32] = in_data[32*dword +: 32];
         end
-      end
-      if (in_seg_first[engine]) begin
-        placed[32*low +: 16] = ~{seq[7:0], 4'b0000, seq[11:8]};
-        placed[16+32*low +: 16] = ~in_data[32*low +: 16];
+        if (in_seg_first[engine] && 3'(dword) == low) begin
+          placed[32*dword +: 16] = ~{seq[7:0], 4'b0000, seq[11:8]};
+          placed[16+32*dword +: 16] = ~in_data[32*dword +: 16];
+        end
       end
       aligned = placed << {~high, 5'b00000};
     end
