@@ -63,12 +63,23 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/setup.tcl flo
 	$(LATE_STAGE) $(call ROUTER_RUN,route) > $(FLOW_DIR)/5_route.log 2>&1 || (tail -30 $(FLOW_DIR)/5_route.log; exit 1)
 	@grep -E "^route:" $(FLOW_DIR)/5_route.log
 
+# The timing ECO runs in the functional mode, then in shift, whose scan input paths and scan_en tree
+# the functional constraints leave to it
+ECO_RUN = ECO_STAGE=$(1) ECO_FROM=$(2) ECO_TO=$(3) CORNERS="slow fast" SDC=constraints/$(4).sdc FLOW_DIR=$(FLOW_DIR) \
+  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_STAGE=eco FLOW_HOOK=tools/router_checks.tcl \
+  $(ROUTER) --no-guess $(ROUTER_ALLOW) --run-record $(FLOW_DIR)/$(1).record.json -exit flow/eco.tcl
+
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 	@echo "eco: $(FLOW_DIR)"
-	$(LATE_STAGE) $(call ROUTER_RUN,eco) > $(FLOW_DIR)/5_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco.log; exit 1)
+	$(call ECO_RUN,eco,5_route,5_eco,func) > $(FLOW_DIR)/5_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco.log; exit 1)
 	@grep -E "^eco:" $(FLOW_DIR)/5_eco.log
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+$(FLOW_DIR)/5_eco_shift.odb: $(FLOW_DIR)/5_eco.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+	@echo "eco_shift: $(FLOW_DIR)"
+	$(call ECO_RUN,eco_shift,5_eco,5_eco_shift,shift) > $(FLOW_DIR)/5_eco_shift.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco_shift.log; exit 1)
+	@grep -E "^eco_shift:" $(FLOW_DIR)/5_eco_shift.log
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco_shift.odb flow/final.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 	@echo "final: $(FLOW_DIR)"
 	$(LATE_STAGE) $(call ROUTER_RUN,final) > $(FLOW_DIR)/6_final.log 2>&1 || (tail -30 $(FLOW_DIR)/6_final.log; exit 1)
 	@grep -E "^final:" $(FLOW_DIR)/6_final.log
