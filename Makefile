@@ -29,7 +29,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 
 route: $(FLOW_DIR)/5_route.odb
 
-eco: $(FLOW_DIR)/5_eco.odb
+eco: $(FLOW_DIR)/5_eco_shift.odb
 
 final: $(FLOW_DIR)/6_final.odb
 
@@ -83,4 +83,9 @@ $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 
-picture: $(FLOW_DIR)/3_place.png
+# Picture of the routed layout
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_KIND=routed PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_final.log; exit 1)
+
+picture: $(FLOW_DIR)/3_place.png $(FLOW_DIR)/6_final.png

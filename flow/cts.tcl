@@ -14,13 +14,16 @@ if {[info exists ::env(FLOW_HOOK)]} { source $::env(FLOW_HOOK) }
 # Estimate clock wires on M5, where the trunks are routed, instead of the platform's average layer
 set_wire_rc -clock -layer $clock_estimate_layer
 
-# Use the low-threshold flavour of the controllers' clock muxes and gates,
-# which stand on every clock path ahead of the tree
+# Use the low-threshold flavour of the controllers' clock muxes, and a
+# stronger low-threshold gate, since they stand on every clock path ahead
+# of the tree
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match "u_?clk_occ.*" [$inst getName]] || ![regexp {^(AO22|ICG)x[0-9]+_ASAP7_75t_R$} $master]} continue
+  set faster [string map {_R _SL} $master]
+  if {[string match "ICG*" $master]} { set faster $controller_gate }
   $inst setDoNotTouch 0
-  $inst swapMaster [$db findMaster [string map {_R _SL} $master]]
+  $inst swapMaster [$db findMaster $faster]
   $inst setDoNotTouch 1
 }
 
@@ -83,10 +86,12 @@ foreach clock {lclk fclk} {
 }
 
 # Give each macro clock pin a buffer beside it, fed from an early branch of
-# its domain's tree: the nearest tree buffer whose output leads the mean
-# register arrival by about the macro lead and one buffer's delay, or by up
-# to three windows more where the tree has no such buffer near. One buffer for
-# several macros would drive a long wire along the macro row.
+# its domain's tree. The feed is the tree buffer whose output, with the
+# repeaters that its distance needs and the macro's own buffer, brings the
+# edge closest to the mean register arrival less the macro lead. Repeaters
+# stand every reach along the way, so that no wire of the feed is long
+# enough to slow the edge, and one buffer for several macros would drive a
+# wire along the row.
 set tree_buffers {}
 foreach inst [$block getInsts] {
   if {![string match "clkbuf_*" [$inst getName]]} continue
@@ -99,32 +104,45 @@ set index 0
 foreach pair $macro_pins {
   lassign $pair term clock
   lassign [$term getAvgXY] found x y
-  set target [expr {[dict get $mean_arrival $clock] - $macro_clock_lead - $macro_buffer_delay}]
+  set target [expr {[dict get $mean_arrival $clock] - $macro_clock_lead}]
   set best ""
   set best_cost 1e12
   foreach entry $tree_buffers {
     lassign $entry inst clocks arrival
-    if {$clock ni $clocks || $arrival > $target + $macro_arrival_window || $arrival < $target - 3 * $macro_arrival_window} continue
+    if {$clock ni $clocks} continue
     lassign [$inst getLocation] ix iy
-    set cost [expr {abs($ix - $x) + abs($iy - $y)}]
+    set distance [expr {(abs($ix - $x) + abs($iy - $y)) / double($dbu)}]
+    set repeaters [expr {int(ceil($distance / $macro_feed_reach)) - 1}]
+    set edge [expr {$arrival + ($repeaters + 1) * $macro_buffer_delay}]
+    set cost [expr {abs($edge - $target) + 0.1 * $distance}]
     if {$cost < $best_cost} {
       set best $inst
       set best_arrival $arrival
+      set best_repeaters [expr {max($repeaters, 0)}]
+      set best_distance $distance
       set best_cost $cost
     }
   }
   set pin_name "[[$term getInst] getName]/[[$term getMTerm] getName]"
-  if {$best eq ""} { error "cts: no tree buffer of $clock arrives near [format %.1f $target] ps for $pin_name" }
-  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] "macro_clock_buffer_$index"]
-  set branch [odb::dbNet_create $block "macro_clock_$index"]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-  [$buffer findITerm Y] connect $branch
-  $term connect $branch
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s (%s) on %s at %.1f ps, %.0f um away" $pin_name $clock [$best getName] $best_arrival \
-    [expr {$best_cost / double($dbu)}]]
+  if {$best eq ""} { error "cts: no tree buffer of $clock feeds $pin_name" }
+
+  # Chain the repeaters and the macro's buffer from the feed to the pin
+  lassign [$best getLocation] source_x source_y
+  set net [[$best findITerm Y] getNet]
+  for {set step 1} {$step <= $best_repeaters + 1} {incr step} {
+    set share [expr {double($step) / ($best_repeaters + 1)}]
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] "macro_clock_buffer_${index}_$step"]
+    set branch [odb::dbNet_create $block "macro_clock_${index}_$step"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {int($source_x + $share * ($x - $source_x))}] [expr {int($source_y + $share * ($y - $source_y))}]
+    $buffer setPlacementStatus PLACED
+    set net $branch
+  }
+  $term connect $net
+  puts [format "cts: %s (%s) on %s at %.1f ps, %.0f um away, %d repeaters" $pin_name $clock [$best getName] \
+    $best_arrival $best_distance $best_repeaters]
   incr index
 }
 detailed_placement

@@ -16,14 +16,16 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_m9_width -pitch $mesh_m9_pitch 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Space the cuts of the tall stacks and of the mesh, which the default arrays break on V6 and V8
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# Space the cuts of the tall stacks and of the mesh, which the default arrays break on V6 and V8.
+# Keep the stacks from M5 to M8 to a few rows, so that their M6 landing stays within M6's
+# greatest vertical width of 0.64 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Cross the macros' M4 supply pins with M5 straps and tie them to the mesh
 define_pdn_grid -name macros -macro -cells $macro_masters -halo [list $macro_halo $macro_halo] -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 
 pdngen

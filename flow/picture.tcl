@@ -13,8 +13,12 @@ foreach macro $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw the macros, the pins and the cell density, without the supply mesh that would hide them
-save_image -width 2000 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {{Heat Maps/Placement Density} true} \
-  $::env(PICTURE_PNG)
+# Draw the placement as a density map, and a routed layout as cells and
+# signal wires, in both cases without the supply mesh that would hide them
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(PICTURE_KIND)] && $::env(PICTURE_KIND) eq "routed"} {
+  lappend options -display_option {{Instances/Physical/Fill cell} false}
+} else {
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -width 2000 {*}$options $::env(PICTURE_PNG)

@@ -48,6 +48,7 @@ set mesh_m8_width 1.6
 set mesh_m8_pitch 10.8
 set mesh_m9_width 1.6
 set mesh_m9_pitch 21.6
+set stack_rows 5
 
 # Scan
 set scan_chain_count 16
@@ -77,7 +78,8 @@ set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_lead 40
 set macro_buffer_delay 25
-set macro_arrival_window 20
+set macro_feed_reach 40
+set controller_gate ICGx2_ASAP7_75t_SL
 
 # Repair
 set setup_margin 10
@@ -85,11 +87,13 @@ set hold_margin 5
 
 # Routing
 set route_setup_margin 5
+set route_slew_margin 15
 set route_iterations 64
 
 # Timing ECO
 set eco_rounds 3
 set eco_setup_margin 0
+set eco_slew_margin 10
 
 # Fill
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
