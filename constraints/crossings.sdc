@@ -28,18 +28,21 @@ set_max_delay -ignore_clock_latency -from $stamps -to [get_clocks fclk] 800
 set_false_path -hold -from $stamps -to [get_clocks fclk]
 
 # The controllers sample scan_en on their raw clocks through a synchronizer.
-# The bound counts the 4000 ps outside and 1.5 ns for the scan_en tree, which
-# runs from the west end to the controllers at the middle of the long edges. The controller waits eight
-# raw cycles after the synchronized fall before the first capture pulse, which
-# is the reason the fall is left untimed in capture.
+# The bound counts the 4000 ps outside, which start at the reference
+# register's clock arrival (about 500 ps behind the tree), and 1.5 ns for the
+# scan_en tree, which runs from the west end to the controllers at the middle
+# of the long edges. The controller waits eight raw cycles after the
+# synchronized fall before the first capture pulse, which is the reason the
+# fall is left untimed in capture.
 set occ_stages [get_pins {u_lclk_occ.u_scan_en_sync.first_stage*/D u_fclk_occ.u_scan_en_sync.first_stage*/D}]
-set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to $occ_stages 5500
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to $occ_stages 6000
 set_false_path -hold -from [get_ports scan_en] -to $occ_stages
 
 # The pulse counts are static test inputs. They are set before scan_en falls and
-# read by the controllers only at the end of the wait, so they are only bounded.
+# read by the controllers only at the end of the wait, so they are only bounded,
+# by the outside budget, the reference arrival and 800 ps from the west end.
 set pulse_inputs [get_ports {test_lclk_pulses[*] test_fclk_pulses[*]}]
-set_max_delay -ignore_clock_latency -from $pulse_inputs 4800
+set_max_delay -ignore_clock_latency -from $pulse_inputs 5300
 set_false_path -hold -from $pulse_inputs
 
 # Scan ports carry data only in shift. In the other modes the chains still

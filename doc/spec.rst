@@ -129,10 +129,12 @@ Each exception below is written into the constraint files with its reason.
 * The fall of scan_en in capture. The controller waits before its first
   pulse (see Clock controllers), and shift mode times the scan_en tree
   against tclk, so the tree has settled before any register captures. The
-  bound on scan_en into the controllers' synchronizers is 5.5 ns in shift,
-  not the 4 ns of the other test ports, because the controllers stand beside
-  their clock pins and the scan_en tree takes about 0.9 ns to reach them from
-  the west end.
+  bound on scan_en into the controllers' synchronizers is 6.0 ns in shift,
+  not the 4 ns of the other test ports. The port budget starts at the
+  reference register's clock arrival, about 0.5 ns behind the pin, and the
+  controllers stand beside their clock pins, so the scan_en tree gets 1.5 ns
+  to reach them from the west end. The pulse-count inputs are bounded at
+  5.3 ns for the same reasons.
 * test_mode and the pulse-count inputs are static in each mode and are set
   by case analysis.
 * lrst_n and frst_n are asynchronous at the pins and enter only the
