@@ -63,23 +63,23 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/setup.tcl flo
 	$(LATE_STAGE) $(call ROUTER_RUN,route) > $(FLOW_DIR)/5_route.log 2>&1 || (tail -30 $(FLOW_DIR)/5_route.log; exit 1)
 	@grep -E "^route:" $(FLOW_DIR)/5_route.log
 
-# The timing ECO runs in the functional mode, then in shift, whose scan input paths and scan_en tree
-# the functional constraints leave to it
+# The timing ECO runs in shift mode first, whose scan input paths the functional constraints leave to
+# it, and then in the functional mode, which wins back the setup that the shift round's padding costs
 ECO_RUN = ECO_STAGE=$(1) ECO_FROM=$(2) ECO_TO=$(3) CORNERS="slow fast" SDC=constraints/$(4).sdc FLOW_DIR=$(FLOW_DIR) \
   THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_STAGE=eco FLOW_HOOK=tools/router_checks.tcl \
   $(ROUTER) --no-guess $(ROUTER_ALLOW) --run-record $(FLOW_DIR)/$(1).record.json -exit flow/eco.tcl
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
-	@echo "eco: $(FLOW_DIR)"
-	$(call ECO_RUN,eco,5_route,5_eco,func) > $(FLOW_DIR)/5_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco.log; exit 1)
-	@grep -E "^eco:" $(FLOW_DIR)/5_eco.log
-
-$(FLOW_DIR)/5_eco_shift.odb: $(FLOW_DIR)/5_eco.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+$(FLOW_DIR)/5_eco_shift.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 	@echo "eco_shift: $(FLOW_DIR)"
-	$(call ECO_RUN,eco_shift,5_eco,5_eco_shift,shift) > $(FLOW_DIR)/5_eco_shift.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco_shift.log; exit 1)
+	$(call ECO_RUN,eco_shift,5_route,5_eco_shift,shift) > $(FLOW_DIR)/5_eco_shift.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco_shift.log; exit 1)
 	@grep -E "^eco_shift:" $(FLOW_DIR)/5_eco_shift.log
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco_shift.odb flow/final.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco_shift.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+	@echo "eco: $(FLOW_DIR)"
+	$(call ECO_RUN,eco,5_eco_shift,5_eco,func) > $(FLOW_DIR)/5_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco.log; exit 1)
+	@grep -E "^eco:" $(FLOW_DIR)/5_eco.log
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 	@echo "final: $(FLOW_DIR)"
 	$(LATE_STAGE) $(call ROUTER_RUN,final) > $(FLOW_DIR)/6_final.log 2>&1 || (tail -30 $(FLOW_DIR)/6_final.log; exit 1)
 	@grep -E "^final:" $(FLOW_DIR)/6_final.log
@@ -113,6 +113,13 @@ $(FLOW_DIR)/timing_%.txt: $(FLOW_DIR)/3_place.odb flow/report.tcl $(SDC_FILES)
 	SDC=constraints/$*.sdc MODE=$* FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(ROUTER) -exit flow/report.tcl > $@.log 2>&1 || (tail -30 $@.log; exit 1)
 	sed -n '/^mode /,/^worst failing/p;/^worst failing/,/^$$/p' $@.log > $@
+	cat $@
+
+# Timing of the final layout on its extracted wires, each mode in a session of its own with both corners
+$(FLOW_DIR)/final_timing_%.txt: $(FLOW_DIR)/6_final.odb flow/report.tcl $(SDC_FILES)
+	REPORT_STAGE=final CORNERS="slow fast" SDC=constraints/$*.sdc MODE=$* FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) -exit flow/report.tcl > $@.log 2>&1 || (tail -30 $@.log; exit 1)
+	grep -E "^worst (setup|hold) " $@.log > $@
 	cat $@
 
 # Equivalence of the placed, scan-stitched netlist with the RTL. The checker
