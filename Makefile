@@ -10,7 +10,7 @@ CONFIG := signoff/sokolov_dll.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth units floorplan place cts route eco final views signoff timing equivalence early check-floorplan lock-bench ci clean picture
+.PHONY: all synth units floorplan place cts route eco final views signoff timing final-timing equivalence early check-floorplan lock-bench ci clean picture
 
 all: place
 
@@ -29,7 +29,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 
 route: $(FLOW_DIR)/5_route.odb
 
-eco: $(FLOW_DIR)/5_eco_shift.odb
+eco: $(FLOW_DIR)/5_eco.odb
 
 final: $(FLOW_DIR)/6_final.odb
 
@@ -37,6 +37,8 @@ final: $(FLOW_DIR)/6_final.odb
 views: $(addprefix $(FLOW_DIR)/views/sokolov_dll,.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc _capture.sdc)
 
 timing: $(FLOW_DIR)/timing_func.txt $(FLOW_DIR)/timing_capture.txt
+
+final-timing: $(addprefix $(FLOW_DIR)/final_timing_,func.txt shift.txt capture.txt)
 
 equivalence: $(FLOW_DIR)/equivalence.pass
 

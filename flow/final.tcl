@@ -1,7 +1,7 @@
 # Fill and final views
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $flow_dir/5_eco_shift.odb
+read_db $flow_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

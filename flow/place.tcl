@@ -102,6 +102,10 @@ if {[regexp {[1-9][0-9]* unconstrained endpoint} $setup_report] || [regexp -noca
 # Place again with timing, now that the chains are wired
 global_placement -timing_driven -density $placement_density -skip_initial_place
 estimate_parasitics -placement
+
+# Put a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Buffer scan_en and test_mode too, which the functional constraints hold constant
 repair_design -case_ports
 detailed_placement

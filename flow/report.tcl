@@ -1,11 +1,20 @@
-# Timing at placement
+# Timing at placement, or of the final layout on its extracted wires
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $flow_dir/3_place.odb
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
 set mode $::env(MODE)
+if {[info exists ::env(REPORT_STAGE)] && $::env(REPORT_STAGE) eq "final"} {
+  read_db $flow_dir/6_final.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  source $platform/setRC.tcl
+  read_spef $flow_dir/6_final.spef
+} else {
+  read_db $flow_dir/3_place.odb
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Name a path's unit by the first two levels of the register's name
 proc unit_of {pin} {
@@ -52,6 +61,15 @@ foreach row [lrange $rows 0 24] {
   puts "      to   $end"
 }
 
-# Report the hold side and the worst setup paths in full
+# Report setup and hold at each corner, and the worst setup paths in full
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach {side delay} {setup max hold min} {
+    with_output_to_variable text { report_checks -path_delay $delay -group_path_count 1 -format slack_only {*}$corner_option }
+    set slacks [lmap {match value} [regexp -all -inline {(-?[0-9]+\.[0-9]+)} $text] { set value }]
+    set worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+    puts "worst $side $mode $corner $worst"
+  }
+}
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
