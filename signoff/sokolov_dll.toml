@@ -2,10 +2,14 @@
 include = "signoff/sokolov_dll.limits.toml"
 design = "design.json"
 
+# The flow's folder; -D flow=NAME judges another build of the block
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "build/$flow/1_synth.v"
+def = "build/$flow/6_final.def"
+gds = "build/$flow/6_final.gds"
 
 # Modes: the first is the main one
 [[mode]]
