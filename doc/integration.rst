@@ -205,12 +205,12 @@ share nothing.
 Status
 ------
 
-The block is not signed off. It has been synthesized and placed, not
-routed. The outline is 558.9 um by 124.2 um, and the height stays fixed while
-RTL freeze may still change the length. The outline and the cell count of
-about 165,000 are estimates from synthesis and placement with ideal clocks
-and the macros' typical-only views, and the cell count is over the
-specification's ceiling (see the specification, section Area). The power is
-still a planned figure. Sign-off at both corners in every mode, the scan
-shift simulation and the reset tests at the minimum length are still to come.
-The pin order within each group may change with the fabric's order.
+The block is not signed off. Its RTL is frozen, and the flow takes it to GDS
+and the hand-off views. The outline is 563.22 um by 128.52 um (core 558.9 um
+by 124.2 um), with the height fixed. The cell count, about 169,000 after
+synthesis and 205,000 standard cells after routing, is over the
+specification's ceiling (see the specification, section Area). The clock
+insertion delay in capture and shift mode is over the specification's
+350 ps. The power and the timing views rest on the macros' typical-only
+views and are estimates. The pin order within each group may change with
+the fabric's order.

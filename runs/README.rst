@@ -1,30 +1,36 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is read at the
-slow corner with ideal clocks and parasitics estimated from the placement,
-with 5% derates (10% on the macros) and the setup uncertainties of the
-constraints, so the figures are estimates until the clock tree is built and
-the wires are extracted. The macros' timing comes from their typical-only
-Liberty views, which also makes every figure that involves them an estimate.
-WNS and TNS are given as lclk / fclk in the functional mode, and capture mode
-reads the same at this stage. Hold is the worst hold slack before any hold
-repair. Overflow is the final density overflow of global placement. Area is
-the area of the movable cells after legalization (scan flops and repair buffers included, taps and macros left out).
+Each row is one run of the flow on the full design. Up to placement, timing
+is read at the slow corner with ideal clocks and parasitics estimated from
+the placement, with 5% derates (10% on the macros) and the setup
+uncertainties of the constraints. WNS and TNS are then given as lclk / fclk
+in the functional mode, and hold is the worst hold slack before any hold
+repair. For the routed runs, WNS and TNS are the worst of both clocks in the
+functional mode at the slow corner and hold the worst of all modes and
+corners, from the sign-off command where it ran and from the router's
+extraction otherwise, as the record says. Overflow is the final density
+overflow of global placement, and 0 for a routed run whose global route
+left none. DRC counts the router's markers, then the deck's. Area is the
+area of the standard cells after legalization (scan flops and repair
+buffers included, taps, fill and macros left out). The macros' timing comes
+from their typical-only Liberty views, which makes every figure that
+involves them an estimate.
 
-=========================  ==================  ===============  =====================  ========  ========  =====  ==========
-run                        stage reached       WNS (ps)         TNS (ns)               hold (ps) overflow  DRC    area (um2)
-=========================  ==================  ===============  =====================  ========  ========  =====  ==========
-macro tiers (first try)    floorplan, stopped  --               --                     --        --        --     --
-first placement            global placement    -229 / -466      not recorded           -426      0.10      --     --
-controller select pins     global placement    -488 / -717      -416.3 / -304.8        -395      0.10      --     27,500
-placement, MAX_STARTS 2    global placement    -251 / -369      -34.7 / -31.3          -7        0.10      --     26,817
-placement, later RTL       global placement    -228 / -253      -23.9 / -21.9          -7        0.10      --     26,990
-placement, integrated RTL  global placement    -3.7 / +31.5     -0.004 / 0             --        0.096     --     --
-controller regions         global placement    -7 / +1          -0.014 / 0             -7        0.10      --     27,283
-=========================  ==================  ===============  =====================  ========  ========  =====  ==========
+=========================  ===================  ============  ===============  =========  ========  =======  ==========
+run                        stage reached        WNS (ps)      TNS (ns)         hold (ps)  overflow  DRC      area (um2)
+=========================  ===================  ============  ===============  =========  ========  =======  ==========
+macro tiers (first try)    floorplan, stopped   --            --               --         --        --       --
+first placement            global placement     -229 / -466   not recorded     -426       0.10      --       --
+controller select pins     global placement     -488 / -717   -416.3 / -304.8  -395       0.10      --       27,500
+placement, MAX_STARTS 2    global placement     -251 / -369   -34.7 / -31.3    -7         0.10      --       26,817
+placement, later RTL       global placement     -228 / -253   -23.9 / -21.9    -7         0.10      --       26,990
+placement, integrated RTL  global placement     -3.7 / +31.5  -0.004 / 0       --         0.096     --       --
+controller regions         global placement     -7 / +1       -0.014 / 0       -7         0.10      --       27,283
+first routed run           GDS, whole sign-off  +70.2         0                -96.5      0         0 / 332  29,330
+routed, frozen RTL         GDS                  +57.4         0                +7.1       0         0 / --   29,424
+=========================  ===================  ============  ===============  =========  ========  =======  ==========
 
-No run has reached the clock tree or routing yet, so there is no DRC count.
 The records below say what each run decided.
 
 .. toctree::
@@ -37,3 +43,5 @@ The records below say what each run decided.
    controller_regions
    equivalence
    placement_integrated
+   routed_first
+   routed_frozen
