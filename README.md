@@ -63,10 +63,12 @@ the gate-level simulations.
 What is open: the cell count, 168,760 against the 150,000 that sign-off
 allows (1.5 times the specification's 100,000); the insertion delay in
 capture and shift mode (`signoff/pending`); a whole sign-off run on the
-frozen layout, so the DRC, slack and electrical misses of the first run stand in `signoff/pending` until one confirms their fixes; the control unit bench (tests/unit/control/control_tb.sv), which
-stops at its check of the non-posted UpdateFC after a free (one UpdateFC
-of 65 headers and 35 data credits expected) on the frozen RTL, built by hand
-with Verilator, and is not yet diagnosed or run by any make target; a sustained one-class stream of short TLPs
+frozen layout, so the DRC, slack and electrical misses of the first run stand in `signoff/pending` until one confirms their fixes; the control unit bench (tests/unit/control/control_tb.sv), which fails on
+the frozen RTL (built by hand with Verilator, as no make target runs it):
+after one free the credit unit sends the same non-posted UpdateFC (65
+headers, 35 data credits) twice, where the specification sends one when the
+total has changed; the copy costs a DLLP slot and changes no credit state,
+and the RTL is not yet mended; a sustained one-class stream of short TLPs
 that can fill the staging pool (review row S7); and the link restart after
 a reset, which counts the reset itself as having seen pipe_link_up low. The
 known limits are in the specification's Known limits section.
