@@ -85,8 +85,18 @@ copied out to the leaves), which took the functional insertion from about
 
 The via definitions of this layout's grid show M6 landings of 0.51 um
 (five rows of cuts), within the deck's 0.64 um, but the deck itself has not
-run on it, and neither has the IR-drop analysis, which the fewer cuts per
-stack could raise above the first run's 2.30%.
+run on it. Power and IR drop were run alone on this layout
+(``--only power,ir``): 259 mW, and VSS drops 2.39%, but VDD drops 3.37%
+against 3%, at the receive header queue's macro::
+
+  FAIL  ir  1 of 2 items passed
+        fail drop/VDD: 3.3709 % (at most 3), 23.6 mV at
+        u_receive.u_queue.g_hdr[2].g_macro[0].u_sram.u_macro (72.94, 112.224)
+
+The first run's stacks of 14 rows gave 2.30%. The fix of the M6 rule thus
+cost the IR target, and the stacks need more cuts in parallel (a denser M8
+mesh, or several five-row stacks a crossing) before both hold. That change
+is not made or tried.
 
 .. image:: routed_frozen.png
    :width: 100%

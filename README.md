@@ -46,7 +46,7 @@ on it.
 | outline | 4.5:1, 52% starting utilization | core 558.9 x 124.2 um (4.500), 51.8% start, 56.7% final | routed, frozen RTL |
 | skew | at most 80 ps per domain | at most 55.2 ps (flops of one domain, every mode and corner) | routed, frozen RTL |
 | insertion delay, pin to flop | at most 350 ps | 314 to 331 ps in func, 348 and 366 ps in capture, 533 and 542 ps in shift, at SS (open) | routed, frozen RTL |
-| IR drop | at most 3% per rail | VDD 2.30%, VSS 1.97% | first routed run |
+| IR drop | at most 3% per rail | VDD 3.37% (open), VSS 2.39%, at 259 mW; first run VDD 2.30%, VSS 1.97% | routed, frozen RTL (power and IR run alone); first routed run |
 | DRC, LVS | none | router: no marker in either run; deck: 332 markers of M6.W.2 in the first run, since mended in the flow and not yet run again; LVS passes | first routed run; routed, frozen RTL |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off coverage check |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutant check |
@@ -62,7 +62,9 @@ the gate-level simulations.
 
 What is open: the cell count, 168,760 against the 150,000 that sign-off
 allows (1.5 times the specification's 100,000); the insertion delay in
-capture and shift mode (`signoff/pending`); a whole sign-off run on the
+capture and shift mode; the VDD drop of the frozen layout, 3.37%, which
+the fewer cuts of the grid stacks that mend the M6 rule raised from 2.30%
+(`signoff/pending`); a whole sign-off run on the
 frozen layout, so the DRC, slack and electrical misses of the first run stand in `signoff/pending` until one confirms their fixes; the control unit bench (tests/unit/control/control_tb.sv), which fails on
 the frozen RTL (built by hand with Verilator, as no make target runs it):
 after one free the credit unit sends the same non-posted UpdateFC (65
