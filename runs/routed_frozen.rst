@@ -13,9 +13,9 @@ with both corners loaded, and the project's own checks ran on it
 (``make checks``). The sign-off command has not been run whole on this
 layout. A run of its DRC and routing checks alone
 (``signoff run`` with ``--only drc,routing`` and ``-D flow`` naming its folder)
-and one of power and IR drop were stopped unfinished, since together with
-the whole run on the first layout they took the machine's memory to its
-limit.
+was stopped unfinished, since together with the whole run on the first
+layout it took the machine's memory to its limit. Power and IR drop ran
+alone to the end (see below).
 
 Timing on the router's extraction, worst slack in ps:
 
