@@ -20,7 +20,7 @@ BENCH_CELL_LIBRARIES := \
   $(BENCH_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
   $(BENCH_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
-BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+BENCH_VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-UNOPTFLAT --top-module $(BENCH_TOP) \
   --Mdir $(BENCH_BUILD)/verilator -j $(BENCH_THREADS) -o bench
 
