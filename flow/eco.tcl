@@ -24,6 +24,7 @@ repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_m
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -design_args [list -slew_margin $eco_slew_margin]
 set markers [finish_route]
 puts "$stage: $markers markers left"
+if {$markers == 0} { recheck_route_markers $stage $recheck_margin }
 
 # Report the result on fresh parasitics
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

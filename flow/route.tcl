@@ -37,6 +37,7 @@ puts "route: saved $flow_dir/5_1_grt.odb"
 detailed_route -output_drc $flow_dir/5_route_drc.rpt -droute_end_iter $route_iterations
 set markers [finish_route]
 puts "route: $markers markers left after the detailed route"
+if {$markers == 0} { recheck_route_markers route $recheck_margin }
 check_antennas
 
 check_timed_endpoints route

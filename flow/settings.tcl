@@ -50,6 +50,9 @@ set mesh_m9_width 1.6
 set mesh_m9_pitch 21.6
 set stack_rows 5
 
+# Margin in um around the router's last markers, checked again once they are mended
+set recheck_margin 5.0
+
 # Scan
 set scan_chain_count 16
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

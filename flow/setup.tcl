@@ -48,3 +48,31 @@ proc check_timed_endpoints {stage} {
   if {[llength $untimed]} { error "$stage: [llength $untimed] endpoints are not timed, first [lindex $untimed 0]" }
   puts "$stage: every endpoint is timed"
 }
+
+# Check the rules again around the router's last markers. They stay in the
+# database after the windows there are mended, so the check replaces them.
+proc recheck_route_markers {stage margin} {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory DRC]
+  if {$category eq "NULL" || [$category getMarkerCount] == 0} { return 0 }
+
+  # Cover every marker, with a margin
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 {} ; set y0 {} ; set x1 {} ; set y1 {}
+  foreach sub [concat $category [$category getMarkerCategories]] {
+    foreach marker [$sub getMarkers] {
+      set box [$marker getBBox]
+      lappend x0 [$box xMin] ; lappend y0 [$box yMin] ; lappend x1 [$box xMax] ; lappend y1 [$box yMax]
+    }
+  }
+  set die [$block getDieArea]
+  set area [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$x0] - int($margin * $dbu))}] \
+                 [expr {max([$die yMin], [tcl::mathfunc::min {*}$y0] - int($margin * $dbu))}] \
+                 [expr {min([$die xMax], [tcl::mathfunc::max {*}$x1] + int($margin * $dbu))}] \
+                 [expr {min([$die yMax], [tcl::mathfunc::max {*}$y1] + int($margin * $dbu))}]]
+  puts "$stage: checking the design rules again over [lmap v $area { format %.1f [expr {double($v) / $dbu}] }] um"
+  drt::check_drc -box $area -output_file $::flow_dir/${stage}_recheck_drc.rpt
+  set left [[$block findMarkerCategory DRC] getMarkerCount]
+  puts "$stage: $left markers there after the check"
+  return $left
+}
