@@ -45,7 +45,9 @@ set rail_width 0.018
 set macro_strap_width 0.12
 set macro_strap_pitch 2.16
 set mesh_m8_width 1.6
-set mesh_m8_pitch 10.8
+# The M8 mesh at 5.4 um doubles the M5 to M8 stacks, which the five-row limit on
+# their M6 landings made the largest part of the drop at the SRAMs
+set mesh_m8_pitch 5.4
 set mesh_m9_width 1.6
 set mesh_m9_pitch 21.6
 set stack_rows 5
