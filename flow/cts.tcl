@@ -91,7 +91,8 @@ foreach clock {lclk fclk} {
 # edge closest to the mean register arrival less the macro lead. Repeaters
 # stand every reach along the way, so that no wire of the feed is long
 # enough to slow the edge, and one buffer for several macros would drive a
-# wire along the row.
+# wire along the row. The first repeater stands at the feed, so that the
+# tree's own net carries no feed wire.
 set tree_buffers {}
 foreach inst [$block getInsts] {
   if {![string match "clkbuf_*" [$inst getName]]} continue
@@ -112,13 +113,13 @@ foreach pair $macro_pins {
     if {$clock ni $clocks} continue
     lassign [$inst getLocation] ix iy
     set distance [expr {(abs($ix - $x) + abs($iy - $y)) / double($dbu)}]
-    set repeaters [expr {int(ceil($distance / $macro_feed_reach)) - 1}]
+    set repeaters [expr {max(int(ceil($distance / $macro_feed_reach)), 1)}]
     set edge [expr {$arrival + ($repeaters + 1) * $macro_buffer_delay}]
     set cost [expr {abs($edge - $target) + 0.1 * $distance}]
     if {$cost < $best_cost} {
       set best $inst
       set best_arrival $arrival
-      set best_repeaters [expr {max($repeaters, 0)}]
+      set best_repeaters $repeaters
       set best_distance $distance
       set best_cost $cost
     }
@@ -130,7 +131,7 @@ foreach pair $macro_pins {
   lassign [$best getLocation] source_x source_y
   set net [[$best findITerm Y] getNet]
   for {set step 1} {$step <= $best_repeaters + 1} {incr step} {
-    set share [expr {double($step) / ($best_repeaters + 1)}]
+    set share [expr {double($step - 1) / $best_repeaters}]
     set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] "macro_clock_buffer_${index}_$step"]
     set branch [odb::dbNet_create $block "macro_clock_${index}_$step"]
     $branch setSigType CLOCK
