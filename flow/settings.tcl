@@ -97,8 +97,13 @@ set route_iterations 64
 
 # Timing ECO
 set eco_rounds 3
-set eco_setup_margin 0
+# Setup to aim for: fill and the final extraction took 7.1 ps of it after
+# the last round on the layout before (capture at SS, +1.9 to -5.2 ps)
+set eco_setup_margin 10
 set eco_slew_margin 10
+# Hold to aim for in the shift round at the fast corner alone: the later
+# rounds and fill took 5.7 ps of it on the layout before (+4.9 to -0.8 ps)
+set eco_fast_hold_margin 12
 
 # Fill
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
