@@ -64,19 +64,36 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/setup.tcl flo
 	@grep -E "^route:" $(FLOW_DIR)/5_route.log
 
 # The timing ECO runs in shift mode first, whose scan input paths the functional constraints leave to
-# it, and then in the functional mode, which wins back the setup that the shift round's padding costs
-ECO_RUN = ECO_STAGE=$(1) ECO_FROM=$(2) ECO_TO=$(3) CORNERS="slow fast" SDC=constraints/$(4).sdc FLOW_DIR=$(FLOW_DIR) \
+# it, and then in the functional mode, which wins back the setup that the shift round's padding costs.
+# Between them a shift round at the fast corner alone repairs hold: with both corners loaded in one
+# session the router's fast view takes the slow delays, and read 5.5 ps of hold in shift where the fast
+# corner alone reads -7.8 ps (the sign-off command read -17.1 ps on a layout where the fast corner alone
+# read -16.7 ps, and the session with both corners +5.5 ps).
+ECO_RUN = ECO_STAGE=$(1) ECO_FROM=$(2) ECO_TO=$(3) CORNERS="$(5)" SDC=constraints/$(4).sdc FLOW_DIR=$(FLOW_DIR) \
   THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_STAGE=eco FLOW_HOOK=tools/router_checks.tcl \
   $(ROUTER) --no-guess $(ROUTER_ALLOW) --run-record $(FLOW_DIR)/$(1).record.json -exit flow/eco.tcl
 
 $(FLOW_DIR)/5_eco_shift.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 	@echo "eco_shift: $(FLOW_DIR)"
-	$(call ECO_RUN,eco_shift,5_route,5_eco_shift,shift) > $(FLOW_DIR)/5_eco_shift.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco_shift.log; exit 1)
+	$(call ECO_RUN,eco_shift,5_route,5_eco_shift,shift,slow fast) > $(FLOW_DIR)/5_eco_shift.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco_shift.log; exit 1)
 	@grep -E "^eco_shift:" $(FLOW_DIR)/5_eco_shift.log
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco_shift.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+$(FLOW_DIR)/5_eco_shift_fast.odb: $(FLOW_DIR)/5_eco_shift.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+	@echo "eco_shift_fast: $(FLOW_DIR)"
+	$(call ECO_RUN,eco_shift_fast,5_eco_shift,5_eco_shift_fast,shift,fast) > $(FLOW_DIR)/5_eco_shift_fast.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco_shift_fast.log; exit 1)
+	@grep -E "^eco_shift_fast:" $(FLOW_DIR)/5_eco_shift_fast.log
+
+$(FLOW_DIR)/5_eco_func.odb: $(FLOW_DIR)/5_eco_shift_fast.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+	@echo "eco_func: $(FLOW_DIR)"
+	$(call ECO_RUN,eco_func,5_eco_shift_fast,5_eco_func,func,slow fast) > $(FLOW_DIR)/5_eco_func.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco_func.log; exit 1)
+	@grep -E "^eco_func:" $(FLOW_DIR)/5_eco_func.log
+
+# A last round in capture mode, where the pulse gate and the test mux move the fabric inputs' reference
+# arrival against their registers, and which missed setup at SS by 10.4 ps on fab_tx_data[132] after the
+# functional round had met it
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco_func.odb flow/eco.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 	@echo "eco: $(FLOW_DIR)"
-	$(call ECO_RUN,eco,5_eco_shift,5_eco,func) > $(FLOW_DIR)/5_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco.log; exit 1)
+	$(call ECO_RUN,eco,5_eco_func,5_eco,capture,slow fast) > $(FLOW_DIR)/5_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/5_eco.log; exit 1)
 	@grep -E "^eco:" $(FLOW_DIR)/5_eco.log
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES)
@@ -115,9 +132,11 @@ $(FLOW_DIR)/timing_%.txt: $(FLOW_DIR)/3_place.odb flow/report.tcl $(SDC_FILES)
 	sed -n '/^mode /,/^worst failing/p;/^worst failing/,/^$$/p' $@.log > $@
 	cat $@
 
-# Timing of the final layout on its extracted wires, each mode in a session of its own with both corners
+# Timing of the final layout on its extracted wires, each mode and corner in a session of its own, since
+# with both corners loaded the fast view takes the slow delays (final_timing_MODE_CORNER.txt)
 $(FLOW_DIR)/final_timing_%.txt: $(FLOW_DIR)/6_final.odb flow/report.tcl $(SDC_FILES)
-	REPORT_STAGE=final CORNERS="slow fast" SDC=constraints/$*.sdc MODE=$* FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	REPORT_STAGE=final CORNERS=$(word 2,$(subst _, ,$*)) SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	  MODE=$(word 1,$(subst _, ,$*)) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) -exit flow/report.tcl > $@.log 2>&1 || (tail -30 $@.log; exit 1)
 	grep -E "^worst (setup|hold) " $@.log > $@
 	cat $@
