@@ -38,7 +38,7 @@ views: $(addprefix $(FLOW_DIR)/views/sokolov_dll,.gds .lef _slow.lib _fast.lib .
 
 timing: $(FLOW_DIR)/timing_func.txt $(FLOW_DIR)/timing_capture.txt
 
-final-timing: $(addprefix $(FLOW_DIR)/final_timing_,func.txt shift.txt capture.txt)
+final-timing: $(foreach mode,func shift capture,$(foreach corner,slow fast,$(FLOW_DIR)/final_timing_$(mode)_$(corner).txt))
 
 equivalence: $(FLOW_DIR)/equivalence.pass
 
