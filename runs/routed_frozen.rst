@@ -10,8 +10,8 @@ layout that ``make final views`` builds from commit 9521a2d (eight threads,
 about seven minutes from the synthesized netlist). Its timing comes from the
 router's extraction, read by ``make final-timing`` in one session a mode
 with both corners loaded, and the project's own checks ran on it
-(``make checks``). The sign-off command has not been run whole on this
-layout. A run of its DRC and routing checks alone
+(``make checks``). The sign-off command ran whole on this layout later; the
+record "Whole sign-off run on the frozen layout" gives its results. A run of its DRC and routing checks alone
 (``signoff run`` with ``--only drc,routing`` and ``-D flow`` naming its folder)
 was stopped unfinished, since together with the whole run on the first
 layout it took the machine's memory to its limit. Power and IR drop ran

@@ -11,69 +11,80 @@ vendor-defined message, link state, two on-chip clock controllers and full
 scan complete it. It is one flat ASAP7 block, `sokolov_dll`, with 24 SRAM
 macros.
 
-![Routed layout](runs/routed_first.png)
+![Routed layout](runs/routed_mesh.png)
 
-The picture is the routed block of run "first routed run" (see
-[runs](runs/README.rst)), without the supply nets and fill: the receive
-queues at the west end, the replay banks along the north edge at the east
-end, and the lane pins along the south edge in lane order.
+The picture is the routed block of the flow of commit 7d6e713 (record
+"Routed layout with the 5.4 um M8 mesh" in [runs](runs/README.rst)), without
+the supply nets and fill: the receive queues at the west end, the replay
+banks along the north edge at the east end, and the lane pins along the
+south edge in lane order.
 
 ## Status
 
 Not signed off. The RTL is frozen (see below) and the block has been taken
-to GDS and the hand-off views. A whole run of the sign-off command on the
-first routed layout ran for 3.5 hours and had not finished its audits of
-the constraints when these figures were written; its misses so far are
-listed in `signoff/pending`. The
-design is one level, so its flat timing is the sign-off command's own.
+to GDS and the hand-off views. The design is one level, so its flat timing
+is the sign-off command's own.
 
-Two runs give the figures. Run "first routed run" (runs/routed_first.rst) is
-the layout of commit 5816227 with the whole sign-off run on it. Run "routed,
-frozen RTL" (runs/routed_frozen.rst) is the layout that `make signoff`
-builds from commit 9521a2d, the frozen RTL with the fixes that
-the first run called for; its timing comes from the router's extraction
-and the project checks, and the sign-off command has not yet been run whole
-on it.
+The sign-off command has run whole on the frozen layout (flow of commit
+9521a2d, record "Whole sign-off run on the frozen layout"): 22 checks
+passed, and it failed on the gate-level test reset_lclk, hold in shift at FF
+(-3.0 ps), the VDD drop (3.37%) and the cell count. A second whole run, on the
+layout of commit 0cb9dbe (the denser mesh and the feed repeaters, before
+the new ECO rounds), was under way when these figures were written.
+
+The flow of commit 7d6e713 adds a denser M8 mesh, repeaters at the start of
+the macro clock feeds, and a hold round at the fast corner alone in the ECO
+(record "Routed layout with the 5.4 um M8 mesh"). Its layout is judged by
+the router's extraction, one corner a session, and by the project's checks;
+the sign-off command has not run on it.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 | bench run `workload` |
 | receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 | bench run `workload` |
-| setup, func, capture and shift at SS and FF | met | +57.4 ps (func and capture, SS); first routed run -287.8 ps in shift | routed, frozen RTL (router's extraction); first routed run (sign-off) |
-| hold, every mode and corner | met | +7.1 ps (FF); first routed run -96.5 ps in shift | routed, frozen RTL (router's extraction); first routed run (sign-off) |
-| cells | about 50,000 planned, 100,000 ceiling, 150,000 allowed | 168,760 synthesized (open), 204,971 standard cells placed and routed | first routed run; routed, frozen RTL |
-| SLVT share | at most 35% | 5.9% | routed, frozen RTL |
-| outline | 4.5:1, 52% starting utilization | core 558.9 x 124.2 um (4.500), 51.8% start, 56.7% final | routed, frozen RTL |
-| skew | at most 80 ps per domain | at most 55.2 ps (flops of one domain, every mode and corner) | routed, frozen RTL |
-| insertion delay, pin to flop | at most 350 ps | 314 to 331 ps in func, 348 and 366 ps in capture, 533 and 542 ps in shift, at SS (open) | routed, frozen RTL |
-| IR drop | at most 3% per rail | VDD 3.37% (open), VSS 2.39%, at 259 mW; first run VDD 2.30%, VSS 1.97% | routed, frozen RTL (power and IR run alone); first routed run |
-| DRC, LVS | none | router: no marker in either run; deck: 332 markers of M6.W.2 in the first run, since mended in the flow and not yet run again; LVS passes | first routed run; routed, frozen RTL |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutant check |
-| scan shift | every chain | 16 chains, 40,201 flops, every bit | routed, frozen RTL |
+| setup, func, capture and shift at SS and FF | met | +17.2 ps func, +3.7 ps capture, +27.6 ps shift at SS; the frozen layout +67.4 ps (sign-off) | flow of 7d6e713 (router's extraction); whole run, frozen layout |
+| hold, every mode and corner | met | +9.0 ps (shift, FF); the frozen layout -3.0 ps in shift at FF (open) | flow of 7d6e713 (router's extraction); whole run, frozen layout |
+| cells | about 50,000 planned, 100,000 ceiling, 150,000 allowed | 168,410 synthesized (open), 209,304 standard cells placed and routed | whole run, frozen layout; flow of 7d6e713 |
+| SLVT share | at most 35% | 6.5% | flow of 7d6e713 |
+| outline | 4.5:1, 52% starting utilization | core 558.9 x 124.2 um (4.500), 51.8% start | flow of 7d6e713 |
+| skew | at most 80 ps per domain | at most 63.3 ps (flops of one domain, every mode and corner) | flow of 7d6e713 |
+| insertion delay, pin to flop | at most 350 ps | 332 to 334 ps in func, 366 and 369 ps in capture, 531 and 532 ps in shift, at SS (open) | flow of 7d6e713 |
+| clock slew | the SDC's 80 ps | at most 71.1 ps | flow of 7d6e713 |
+| IR drop | at most 3% per rail | VDD 1.80%, VSS 1.85% at 258.6 mW; the frozen layout VDD 3.37% | flow of a6be759 (power and IR alone); whole run, frozen layout |
+| DRC, LVS | none | router: no marker; deck: none on the frozen layout and on the flow of a6be759; LVS passes | whole run, frozen layout; flow of a6be759 (DRC alone) |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | whole run, frozen layout |
+| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 90.0% of control | whole run, frozen layout |
+| scan shift | every chain | 16 chains, every bit | flow of 7d6e713 |
 
 What is closed: the specification, the interface description, the review
 table, the Murphi and Python models; the RTL of every unit, frozen; the
 testbench with coverage and mutants passing; the constraints of the three
 modes; the flow from synthesis to GDS with scan, clock trees, grid, routing,
-two timing ECO rounds, fill and the hand-off views; equivalence of the final
-netlist with the RTL (sign-off equiv and rtl checks); the crossings, LVS and
-the gate-level simulations.
+three timing ECO rounds, fill and the hand-off views; equivalence of the
+final netlist with the RTL (sign-off equiv and rtl checks); the crossings,
+DRC, LVS and IR drop.
 
-What is open: the cell count, 168,760 against the 150,000 that sign-off
-allows (1.5 times the specification's 100,000); the insertion delay in
-capture and shift mode; the VDD drop of the frozen layout, 3.37%, which
-the fewer cuts of the grid stacks that mend the M6 rule raised from 2.30%
-(`signoff/pending`); a whole sign-off run on the
-frozen layout, so the DRC, slack and electrical misses of the first run stand in `signoff/pending` until one confirms their fixes; the control unit bench (tests/unit/control/control_tb.sv), which fails on
-the frozen RTL (built by hand with Verilator, as no make target runs it):
-after one free the credit unit sends the same non-posted UpdateFC (65
-headers, 35 data credits) twice, where the specification sends one when the
-total has changed; the copy costs a DLLP slot and changes no credit state,
-and the RTL is not yet mended; a sustained one-class stream of short TLPs
-that can fill the staging pool (review row S7); and the link restart after
-a reset, which counts the reset itself as having seen pipe_link_up low. The
-known limits are in the specification's Known limits section.
+What is open (each in `signoff/pending`, or below where it has no row):
+
+- the cell count, 168,410 against the 150,000 that sign-off allows (1.5
+  times the specification's 100,000);
+- the gate-level test reset_lclk, which counts the link's progress in shift
+  edges, where the scan flops of the final netlist shift their chains; the
+  test stays in as a listed miss;
+- hold in shift at FF until the sign-off command confirms the new ECO round;
+- the insertion delay in capture and shift mode;
+- the control unit bench (tests/unit/control/control_tb.sv, no make target,
+  not in CI), which fails on the frozen RTL: after one free the credit unit
+  sends the same non-posted UpdateFC (65 headers, 35 data credits) twice,
+  where the specification sends one when the total has changed; the copy
+  costs a DLLP slot and changes no credit state, and the RTL is not mended;
+- a sustained one-class stream of short TLPs that can fill the staging pool
+  (review row S7), and the link restart after a reset, which counts the
+  reset itself as having seen pipe_link_up low;
+- the layout scripts in `flow/` still call some of the router's own commands
+  and options beyond OpenROAD's (`tools/README.rst` lists them).
+
+The known limits are in the specification's Known limits section.
 
 ## RTL freeze
 
@@ -113,8 +124,10 @@ early sign-off run on the placed layout. It takes about 20 to 30 minutes
 with six threads.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, ECO rounds
-included (about ten minutes with eight threads), writes the hand-off views,
-runs the whole sign-off command (about 2.5 hours at four threads, 34 GB)
+included (the four ECO rounds and the final stage took about six minutes at
+four threads on the flow of 7d6e713), writes the hand-off views,
+runs the whole sign-off command at SIGNOFF_THREADS jobs (4 h 41 min at
+eight on the frozen layout, with up to about 37 GB of memory in use)
 and then the project's own checks (`make checks`, about 20 minutes), and
 fails if either fails. Only SIGNOFF PASS is a sign-off.
 
