@@ -20,8 +20,9 @@ four. The router repeats a run exactly only at a fixed thread count, so
 ``make final`` at one count may give a layout that differs in detail.
 
 The sign-off command ran whole on the layout of step 2 (commit 0cb9dbe);
-its result is at the end. The layout of step 3 is judged by the router's
-extraction and the project's checks only.
+its result is at the end. On the layout of step 3 its slack check ran alone
+(``--only slack -D flow=...``), beside the router's extraction and the
+project's checks.
 
 IR drop and the deck
 --------------------
@@ -76,6 +77,25 @@ on an early branch of the fclk tree (286 ps against the reference's 362 ps)
 behind six hold buffers that the shift round laid for its other loads;
 shift at FF misses on fab_rx_ready[0] into u_receive.u_egress.ready_sampled[0].
 
+The sign-off command's slack check alone on the layout of step 3 passes
+all 54 items, in every mode at SS, TT and FF (5,811 s at two jobs). Worst
+slack in ps, setup / hold:
+
+========  ===============  ===============  ===============
+mode      SS               TT               FF
+========  ===============  ===============  ===============
+func      +12.6 / +31.6    +146.8 / +20.0   +217.6 / +12.5
+shift     +46.9 / +31.6    +340.2 / +20.0   +421.1 / +12.5
+capture   +6.8 / +31.6     +142.9 / +20.0   +215.3 / +12.5
+========  ===============  ===============  ===============
+
+The worst setup path is fab_tx_data[40] into
+u_transmit.u_ingress.queue_data[40] (capture and func at SS), and the worst
+hold path ends at a write data pin of a transmit queue macro
+(u_transmit.u_queue.g_bank[1].u_ram.u_macro/wdata_in[43]), whose timing
+view is typical only. The only failing item was the pending row for slack,
+which this run showed to be stale; the row is gone.
+
 Two tries came before step 3. With the fast shift round alone (hold margin
 5 ps) shift at FF read -0.8 ps and capture at SS -10.4 ps. Adding the
 capture round and a 12 ps hold margin left shift at -0.8 ps: the fast round
@@ -86,8 +106,10 @@ the loads, and the last try's capture at SS (+1.9 ps in the round, -5.2 ps
 after fill and the final extraction) set the 10 ps setup margin.
 
 The fast round lays 4,268 hold buffers. Shift setup at SS falls from
-+198.8 ps to +27.6 ps as the hold buffers lengthen the scan paths, still
-inside the 10 ns tclk period's bounds.
++198.8 ps to +27.6 ps; the worst path of step 3 is scan_en into the fclk
+controller's synchronizer under its 6,000 ps bound (1,420 ps from the port),
+whose way shares the scan_en tree that the fast round padded for hold at the
+scan enable pins. The path of step 2 was not read.
 
 ============================  ===========================  ============================
 figure                        step 2                       step 3
@@ -142,5 +164,41 @@ Whole sign-off run on the layout of step 2
 ------------------------------------------
 
 ``signoff run signoff/sokolov_dll.toml -j 8 --record`` on the layout of
-step 2, from a checkout of commit 0cb9dbe, was under way when this record
-was written.
+step 2, from a checkout of commit 0cb9dbe, with the pending rows of that
+commit. Results as they stood when this record was written (the audits of
+the constraints and the routing check were still running):
+
+==========  =======  ====================================================
+check       result   figure or cause
+==========  =======  ====================================================
+lock        PASS
+size        OPEN     168,410 cells, buffers and ties aside (pending)
+design      PASS
+structure   PASS
+bench       PASS
+coverage    PASS     lines 99.7%, branches 99.2%
+equiv       PASS
+mutants     PASS
+gatesim     OPEN     reset_lclk at every seed (pending)
+drc         PASS     149 of 741 windows, no judged rule broken
+rtl         PASS
+placement   PASS
+power       PASS     259 mW
+grid        PASS
+electrical  PASS     19 of 19
+parasitics  PASS
+slack       OPEN     hold in shift at FF -2.0 ps (12 endpoints), setup in
+                     capture at SS -4.5 ps (2 endpoints)
+corners     PASS
+ir          PASS     VDD 1.79%, VSS 1.76%
+lvs         PASS
+macros      PASS
+crossings   PASS
+==========  =======  ====================================================
+
+The two slack misses are those that the router's single-corner extraction
+read on this layout (-7.8 ps and -8.9 ps there): hold at FF on
+fab_tx_data[81] into u_transmit.u_ingress.queue_data[81], and setup on
+fab_tx_valid into u_transmit.u_ingress.queue_sop[1]. Step 3 mends both.
+The pending row for slack named only the hold miss; since a row covers its
+whole check, the command listed the setup miss under it too.

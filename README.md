@@ -30,28 +30,32 @@ The sign-off command has run whole on the frozen layout (flow of commit
 passed, and it failed on the gate-level test reset_lclk, hold in shift at FF
 (-3.0 ps), the VDD drop (3.37%) and the cell count. A second whole run, on the
 layout of commit 0cb9dbe (the denser mesh and the feed repeaters, before
-the new ECO rounds), was under way when these figures were written.
+the new ECO rounds), had passed every check but size, gatesim and slack
+(hold in shift at FF -2.0 ps, setup in capture at SS -4.5 ps), with its
+audits of the constraints and the routing check still running, when these
+figures were written.
 
 The flow of commit 7d6e713 adds a denser M8 mesh, repeaters at the start of
 the macro clock feeds, and a hold round at the fast corner alone in the ECO
-(record "Routed layout with the 5.4 um M8 mesh"). Its layout is judged by
-the router's extraction, one corner a session, and by the project's checks;
-the sign-off command has not run on it.
+(record "Routed layout with the 5.4 um M8 mesh"). On its layout the sign-off
+command's slack check, run alone, passes in every mode at SS, TT and FF, and
+the project's checks ran; the other checks of the command have not run on
+it.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 | bench run `workload` |
 | receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 | bench run `workload` |
-| setup, func, capture and shift at SS and FF | met | +17.2 ps func, +3.7 ps capture, +27.6 ps shift at SS; the frozen layout +67.4 ps (sign-off) | flow of 7d6e713 (router's extraction); whole run, frozen layout |
-| hold, every mode and corner | met | +9.0 ps (shift, FF); the frozen layout -3.0 ps in shift at FF (open) | flow of 7d6e713 (router's extraction); whole run, frozen layout |
+| setup, func, capture and shift at SS, TT and FF | met | +12.6 ps func, +6.8 ps capture, +46.9 ps shift at SS | flow of 7d6e713 (sign-off slack check alone) |
+| hold, every mode and corner | met | +12.5 ps (FF); the frozen layout -3.0 ps in shift at FF | flow of 7d6e713 (sign-off slack check alone); whole run, frozen layout |
 | cells | about 50,000 planned, 100,000 ceiling, 150,000 allowed | 168,410 synthesized (open), 209,304 standard cells placed and routed | whole run, frozen layout; flow of 7d6e713 |
 | SLVT share | at most 35% | 6.5% | flow of 7d6e713 |
 | outline | 4.5:1, 52% starting utilization | core 558.9 x 124.2 um (4.500), 51.8% start | flow of 7d6e713 |
 | skew | at most 80 ps per domain | at most 63.3 ps (flops of one domain, every mode and corner) | flow of 7d6e713 |
 | insertion delay, pin to flop | at most 350 ps | 332 to 334 ps in func, 366 and 369 ps in capture, 531 and 532 ps in shift, at SS (open) | flow of 7d6e713 |
 | clock slew | the SDC's 80 ps | at most 71.1 ps | flow of 7d6e713 |
-| IR drop | at most 3% per rail | VDD 1.80%, VSS 1.85% at 258.6 mW; the frozen layout VDD 3.37% | flow of a6be759 (power and IR alone); whole run, frozen layout |
-| DRC, LVS | none | router: no marker; deck: none on the frozen layout and on the flow of a6be759; LVS passes | whole run, frozen layout; flow of a6be759 (DRC alone) |
+| IR drop | at most 3% per rail | VDD 1.79%, VSS 1.76% at 259 mW; the frozen layout VDD 3.37% | whole run, layout of 0cb9dbe; whole run, frozen layout |
+| DRC, LVS | none | router: no marker; deck: none; LVS passes | whole runs, frozen layout and layout of 0cb9dbe |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | whole run, frozen layout |
 | mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 90.0% of control | whole run, frozen layout |
 | scan shift | every chain | 16 chains, every bit | flow of 7d6e713 |
@@ -71,7 +75,8 @@ What is open (each in `signoff/pending`, or below where it has no row):
 - the gate-level test reset_lclk, which counts the link's progress in shift
   edges, where the scan flops of the final netlist shift their chains; the
   test stays in as a listed miss;
-- hold in shift at FF until the sign-off command confirms the new ECO round;
+- a whole sign-off run on the flow of 7d6e713, whose slack alone has been
+  judged;
 - the insertion delay in capture and shift mode;
 - the control unit bench (tests/unit/control/control_tb.sv, no make target,
   not in CI), which fails on the frozen RTL: after one free the credit unit
