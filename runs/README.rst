@@ -30,6 +30,7 @@ controller regions         global placement     -7 / +1       -0.014 / 0       -
 first routed run           GDS, whole sign-off  +70.2         0                -96.5      0         0 / 332  29,330
 routed, frozen RTL         GDS                  +57.4         0                +7.1       0         0 / --   29,424
 whole run, frozen layout   whole sign-off       +67.4         0                -3.0       0         0 / 0    29,424
+whole run, 0cb9dbe layout  whole sign-off       +0.2          0                -2.0       0         0 / 0    29,323
 routed, 5.4 um M8 mesh     GDS, slack sign-off  +12.6         0                +12.5      0         0 / --   29,559
 =========================  ===================  ============  ===============  =========  ========  =======  ==========
 

@@ -165,8 +165,14 @@ Whole sign-off run on the layout of step 2
 
 ``signoff run signoff/sokolov_dll.toml -j 8 --record`` on the layout of
 step 2, from a checkout of commit 0cb9dbe, with the pending rows of that
-commit. Results as they stood when this record was written (the audits of
-the constraints and the routing check were still running):
+commit, ran every check in func, shift and capture at SS, TT and FF and
+came to its end after 5 h 1 min. Verdict::
+
+  SIGNOFF OPEN sokolov_dll (not signed off): 25 passed; open: gatesim,
+  size, slack; not applicable: frozen, antenna, rebuilt, levels, faults,
+  record
+
+Every check that failed stood in the pending list.
 
 ==========  =======  ====================================================
 check       result   figure or cause
@@ -183,22 +189,42 @@ gatesim     OPEN     reset_lclk at every seed (pending)
 drc         PASS     149 of 741 windows, no judged rule broken
 rtl         PASS
 placement   PASS
-power       PASS     259 mW
+power       PASS     258.9 mW
 grid        PASS
 electrical  PASS     19 of 19
 parasitics  PASS
 slack       OPEN     hold in shift at FF -2.0 ps (12 endpoints), setup in
-                     capture at SS -4.5 ps (2 endpoints)
+                     capture at SS -4.5 ps (2 endpoints) (pending)
 corners     PASS
 ir          PASS     VDD 1.79%, VSS 1.76%
 lvs         PASS
 macros      PASS
 crossings   PASS
+exceptions  PASS
+constrained PASS
+clocks      PASS
+sdc         PASS
+routing     PASS
 ==========  =======  ====================================================
+
+Worst slack in ps, setup / hold:
+
+========  ===============  ===============  ===============
+mode      SS               TT               FF
+========  ===============  ===============  ===============
+func      +0.2 / +22.1     +132.9 / +12.2   +207.0 / +6.9
+shift     +195.0 / +22.1   +340.2 / +12.2   +420.6 / -2.0
+capture   -4.5 / +22.1     +128.7 / +12.2   +204.4 / +6.9
+========  ===============  ===============  ===============
 
 The two slack misses are those that the router's single-corner extraction
 read on this layout (-7.8 ps and -8.9 ps there): hold at FF on
 fab_tx_data[81] into u_transmit.u_ingress.queue_data[81], and setup on
-fab_tx_valid into u_transmit.u_ingress.queue_sop[1]. Step 3 mends both.
-The pending row for slack named only the hold miss; since a row covers its
-whole check, the command listed the setup miss under it too.
+fab_tx_valid into u_transmit.u_ingress.queue_sop[1]. Step 3 mends both, as
+the slack check alone shows above. The pending row for slack named only the
+hold miss; since a row covers its whole check, the command listed the setup
+miss under it too.
+
+The figures that ``--record`` wrote (runs/signoff.csv) are not committed:
+the record check holds a later run within 2% of them, and the layout of
+step 3 already differs by more than that in setup slack.

@@ -30,10 +30,10 @@ The sign-off command has run whole on the frozen layout (flow of commit
 passed, and it failed on the gate-level test reset_lclk, hold in shift at FF
 (-3.0 ps), the VDD drop (3.37%) and the cell count. A second whole run, on the
 layout of commit 0cb9dbe (the denser mesh and the feed repeaters, before
-the new ECO rounds), had passed every check but size, gatesim and slack
-(hold in shift at FF -2.0 ps, setup in capture at SS -4.5 ps), with its
-audits of the constraints and the routing check still running, when these
-figures were written.
+the new ECO rounds), ended SIGNOFF OPEN after 5 h 1 min: 25 checks passed,
+and every miss stood in the pending list: size, gatesim and slack (hold in
+shift at FF -2.0 ps, setup in capture at SS -4.5 ps). Both are recorded in
+"Routed layout with the 5.4 um M8 mesh".
 
 The flow of commit 7d6e713 adds a denser M8 mesh, repeaters at the start of
 the macro clock feeds, and a hold round at the fast corner alone in the ECO
@@ -64,7 +64,7 @@ What is closed: the specification, the interface description, the review
 table, the Murphi and Python models; the RTL of every unit, frozen; the
 testbench with coverage and mutants passing; the constraints of the three
 modes; the flow from synthesis to GDS with scan, clock trees, grid, routing,
-three timing ECO rounds, fill and the hand-off views; equivalence of the
+four timing ECO rounds, fill and the hand-off views; equivalence of the
 final netlist with the RTL (sign-off equiv and rtl checks); the crossings,
 DRC, LVS and IR drop.
 
