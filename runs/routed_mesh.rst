@@ -21,8 +21,10 @@ four. The router repeats a run exactly only at a fixed thread count, so
 
 The sign-off command ran whole on the layout of step 2 (commit 0cb9dbe);
 its result is at the end. On the layout of step 3 its slack check ran alone
-(``--only slack -D flow=...``), beside the router's extraction and the
-project's checks.
+(``--only slack -D flow=...``), and then its power, IR and DRC checks
+together, beside the router's extraction and the project's checks: all
+pass, power 259 mW, VDD 1.79% and VSS 1.76%, and the deck (149 of 741
+windows) breaks no judged rule.
 
 IR drop and the deck
 --------------------

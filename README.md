@@ -38,9 +38,9 @@ shift at FF -2.0 ps, setup in capture at SS -4.5 ps). Both are recorded in
 The flow of commit 7d6e713 adds a denser M8 mesh, repeaters at the start of
 the macro clock feeds, and a hold round at the fast corner alone in the ECO
 (record "Routed layout with the 5.4 um M8 mesh"). On its layout the sign-off
-command's slack check, run alone, passes in every mode at SS, TT and FF, and
-the project's checks ran; the other checks of the command have not run on
-it.
+command's slack check passes in every mode at SS, TT and FF, and its power,
+IR and DRC checks pass, each run alone (`--only`), and the project's checks
+ran; the command's other checks have not run on it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,8 +54,8 @@ it.
 | skew | at most 80 ps per domain | at most 63.3 ps (flops of one domain, every mode and corner) | flow of 7d6e713 |
 | insertion delay, pin to flop | at most 350 ps | 332 to 334 ps in func, 366 and 369 ps in capture, 531 and 532 ps in shift, at SS (open) | flow of 7d6e713 |
 | clock slew | the SDC's 80 ps | at most 71.1 ps | flow of 7d6e713 |
-| IR drop | at most 3% per rail | VDD 1.79%, VSS 1.76% at 259 mW; the frozen layout VDD 3.37% | whole run, layout of 0cb9dbe; whole run, frozen layout |
-| DRC, LVS | none | router: no marker; deck: none; LVS passes | whole runs, frozen layout and layout of 0cb9dbe |
+| IR drop | at most 3% per rail | VDD 1.79%, VSS 1.76% at 259 mW; the frozen layout VDD 3.37% | flow of 7d6e713 (power and IR alone) and whole run, layout of 0cb9dbe; whole run, frozen layout |
+| DRC, LVS | none | router: no marker; deck: none; LVS passes | flow of 7d6e713 (DRC alone); whole runs, frozen layout and layout of 0cb9dbe |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | whole run, frozen layout |
 | mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 90.0% of control | whole run, frozen layout |
 | scan shift | every chain | 16 chains, every bit | flow of 7d6e713 |
@@ -75,8 +75,8 @@ What is open (each in `signoff/pending`, or below where it has no row):
 - the gate-level test reset_lclk, which counts the link's progress in shift
   edges, where the scan flops of the final netlist shift their chains; the
   test stays in as a listed miss;
-- a whole sign-off run on the flow of 7d6e713, whose slack alone has been
-  judged;
+- a whole sign-off run on the flow of 7d6e713, on which slack, power, IR and
+  DRC have run alone;
 - the insertion delay in capture and shift mode;
 - the control unit bench (tests/unit/control/control_tb.sv, no make target,
   not in CI), which fails on the frozen RTL: after one free the credit unit
