@@ -68,10 +68,12 @@ ci:
 
 # Whole sign-off of the routed block, then the project's own checks. Each
 # runs even if the other fails, and the target fails if either does.
+# SIGNOFF_ARGS adds options to the run, such as --record to renew runs/signoff.csv
 SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
