@@ -32,6 +32,8 @@ occ-sim             (simulator rules)                 clock controllers: pulse c
                                                       no runt pulse
 xprop-sim           (simulator rules)                 four-state run of the RTL from unknown state  no unknown output
 check-xprop-final   tests/xprop/dll_xprop_tb.sv       the same bench on the final netlist           no unknown output
+check-views         scripts/check_views.py            hand-off views against each other and the     every pin, chain and
+                                                      committed pin orders and scan description     corner agrees
 ==================  ================================  ============================================  ======================
 
 Inputs
@@ -49,6 +51,8 @@ CLOCK_PARASITICS  ``$(FINAL_SPEF)``                clock checks; ``placement`` e
 FLOORPLAN_DEF     build/flow/2_floorplan.def       outline (starting utilization)
 FLOW_SETTINGS     flow/settings.tcl                outline, clock checks
 CHECK_JOBS        3                                parallel timing sessions, simulator threads
+VIEW_DIR          build/flow/views                 views check (GDS, LEF, Liberty, netlist)
+VIEW_DOC_DIR      doc                              views check (pin orders, scan description)
 ================  ===============================  ==========================================
 
 Work files go to ``build/checks``. For example, to check the chains of the
@@ -146,21 +150,23 @@ Bad inputs
 fails if any check passes. The bad inputs are derived from the current final
 files in ``build/checks/selftest``.
 
-=========================  ===================================================
-Case                       Bad input
-=========================  ===================================================
-selftest-scan-cut          SI of the middle flip-flop of chain 5 tied low
-selftest-scan-enable       SE of the middle flip-flop of chain 3 tied low, which
-                           only the simulation sees
-selftest-outline           die 5% longer than the floorplan's
-selftest-vt-share          every RVT cell turned SLVT
-selftest-missing-netlist   a netlist that does not exist
-selftest-clock-skew        one report with every register at 200 ps, which must
-                           pass, then one lclk flip-flop at 300 ps
-selftest-clock-slew        the same report with a 60 ps limit and every tree pin
-                           at 20 ps, which must pass, then one lclk pin at 75 ps
-selftest-xprop-final       ``fab_tx_ready`` left undriven
-=========================  ===================================================
+==========================  ===================================================
+Case                        Bad input
+==========================  ===================================================
+selftest-scan-cut           SI of the middle flip-flop of chain 5 tied low
+selftest-scan-enable        SE of the middle flip-flop of chain 3 tied low, which
+                            only the simulation sees
+selftest-outline            die 5% longer than the floorplan's
+selftest-vt-share           every RVT cell turned SLVT
+selftest-missing-netlist    a netlist that does not exist
+selftest-clock-skew         one report with every register at 200 ps, which must
+                            pass, then one lclk flip-flop at 300 ps
+selftest-clock-slew         the same report with a 60 ps limit and every tree pin
+                            at 20 ps, which must pass, then one lclk pin at 75 ps
+selftest-xprop-final        ``fab_tx_ready`` left undriven
+selftest-views-lanes        two pins of lanes 0 and 7 swapped in the PHY pin order
+selftest-views-obstruction  the abstract's obstruction on M7 dropped
+==========================  ===================================================
 
 Limits of the checks
 --------------------

@@ -10,8 +10,10 @@ the same layout a second time.
 
 The ports and their behaviour are given in the interface description, and
 the design in the specification. Unless a figure says otherwise, it comes
-from the final layout (flow and RTL of commit e1967b1, built from an empty
-folder), which is the layout of the hand-off views.
+from the final layout, which is the layout of the hand-off views. It is the
+RTL of commit 9469f1a built from an empty folder, up to routing with the
+flow of commit e1967b1 and through the ECO rounds and the final stage with
+that of commit a304477.
 
 Placing the block
 -----------------
@@ -39,17 +41,21 @@ South edge, facing the PHY
 
 The lanes run in the PHY's lane order, from lane 0 at the west end to lane 7
 at the east end. Each lane is one group of 73 pins on M5 at a pitch of
-0.144 um, and the groups start 69.888 um apart. The lclk pin and the PHY
-control pins stand between lanes 3 and 4, beside the lclk clock controller.
+0.144 um, and the groups start 69.888 um and 69.840 um apart in turn. The
+lclk pin and the PHY control pins stand between lanes 3 and 4, beside the
+lclk clock controller.
 
 =======  ===================  ===================================================================================
 Group    x (um)               Pins, west to east
 =======  ===================  ===================================================================================
-lane k   31.884 + 69.888 k    ``pipe_tx_data[32k]`` to ``[32k+31]``, ``pipe_tx_datak[4k]`` to ``[4k+3]``,
+lane k   from x(k)            ``pipe_tx_data[32k]`` to ``[32k+31]``, ``pipe_tx_datak[4k]`` to ``[4k+3]``,
                               ``pipe_rx_data[32k]`` to ``[32k+31]``, ``pipe_rx_datak[4k]`` to ``[4k+3]``,
                               ``pipe_rx_valid[k]``
 centre   281.340 to 281.916   ``pipe_link_up``, ``pipe_link_down_req``, ``pipe_retrain_req``, ``lrst_n``, ``lclk``
 =======  ===================  ===================================================================================
+
+The first pin of lane k stands at x(k) = 31.884, 101.772, 171.612, 241.500,
+311.340, 381.228, 451.068 and 520.956 um for k = 0 to 7.
 
 North edge, facing the fabric
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,15 +118,15 @@ the chip's budget.
 =====  =================  =====================================
 Rail   Drop in the block  Left to the top, of 3% at the cells
 =====  =================  =====================================
-VDD    1.79% (12.5 mV)    1.21% (8.5 mV)
-VSS    1.76% (12.3 mV)    1.24% (8.7 mV)
+VDD    1.871% (13.1 mV)   1.129% (7.9 mV)
+VSS    1.985% (13.9 mV)   1.015% (7.1 mV)
 =====  =================  =====================================
 
-These figures come from the layout of the flow of commit 7d6e713, at
-259 mW, which is about 370 mA per rail. The grid has not changed since, but
-the IR drop of the final layout has not been run. The power is an estimate,
-because it takes the macros at the specification's full-rate figures and
-their views are typical-only. Two instances draw about 518 mW.
+These figures come from the static IR drop check of the sign-off command on
+the final layout, at 254.1 mW (activity of the workload run, TT), which is
+about 363 mA per rail. The power is an estimate, because it takes the
+macros at the specification's full-rate figures and their views are
+typical-only. Two instances draw about 508 mW.
 
 Clocks
 ------
@@ -151,7 +157,7 @@ mode.
 Mode     Clock (pin)  Domain  SS (ps)   FF (ps)
 =======  ===========  ======  ========  ========
 func     lclk         lclk    331.5     222.1
-func     fclk         fclk    340.0     231.1
+func     fclk         fclk    340.1     231.1
 capture  lclk         lclk    366.4     244.5
 capture  fclk         fclk    374.1     253.0
 shift    tclk         lclk    479.2     332.5
@@ -293,13 +299,13 @@ chain's first and last flip-flop.
 Chains   Domain  Length  Inverts
 =======  ======  ======  =======
 0 to 11  lclk    2,504   no
-12       lclk    2,498   no
+12       lclk    2,499   yes
 13, 14   fclk    2,552   no
 15       fclk    2,551   yes
 =======  ======  ======  =======
 
 The registers of the two clock controllers and the first stage of every
-synchronizer, 174 flip-flops in all, are not on the chains. A load takes
+synchronizer, 175 flip-flops in all, are not on the chains. A load takes
 2,552 tclk cycles, or 25.5 us at 100 MHz.
 
 Shift and capture
@@ -380,8 +386,8 @@ reset values.
   ends within its own skew budget.
 * Give each instance its own ``scan_in[0..15]`` and ``scan_out[0..15]``. If
   you join the chains of both instances at the top, count the inversion of
-  chain 15 and put a lockup latch between the instances, whose tclk trees
-  are separate.
+  chains 12 and 15 and put a lockup latch between the instances, whose tclk
+  trees are separate.
 
 Hand-off views
 --------------
@@ -411,15 +417,22 @@ estimates until the macros are characterized at every corner.
 Known limits
 ------------
 
-The block is not signed off. The final layout's timing on the router's
-extraction meets setup (worst +52.4 ps, func at SS) and hold (worst +14.4 ps
-at FF) in every mode, and the gate-level tests pass on its netlist. The
+The block is not signed off, because its insertion delay in capture and
+shift misses the specification's limit. On the final layout, the sign-off
+command's slack check meets setup (worst +21.4 ps, capture at SS) and hold
+(worst +2.7 ps, shift at FF) in every mode at SS, TT and FF, and its
+electrical, power, IR drop and DRC checks pass. The gate-level tests pass
+on the synthesized and the final netlist, every test at every seed. The
 limits below apply to it as built.
 
 * The insertion delay in capture (366.4 ps and 374.1 ps at SS) and in shift
   (479.2 ps and 489.8 ps at SS) is over the specification's 350 ps (see
   Clocks).
-* The IR drop of the final layout has not been run (see Supplies).
+* Hold inside the block is thin in shift mode at FF (+2.7 ps, against
+  +14.0 ps in func and capture). Flat timing at the top can read hold inside
+  a block a few ps worse than the block alone, because the parasitics at the
+  block edge and the top's clock arrival differ. Time shift hold at FF flat,
+  with the block's netlist and SPEF, before tape-out.
 * The macros have typical-only views, so the Liberty views, the power and
   every macro timing figure are estimates.
 * A sustained stream of minimum TLPs of one class alone runs at about 0.82
@@ -440,12 +453,14 @@ limits below apply to it as built.
   overwritten before the fabric reads it, and the data is lost.
 * A DLLP whose SDP is in dword 7 is handled with the next block. If it and
   ``MAX_STARTS`` new DLLPs all end in that block, the last one is lost.
-* In the last mutant run the testbench caught 26 of 30 mutants. Mutant 3,
-  which inverts a bit of the region recorded with a unit in the receive data
-  skid, survives. That region holds back the publication of its region's
-  write pointer while the unit waits in the skid, and no testbench run
-  detects the loss of that hold. Mutants 15, 22
+* In the last mutant run the testbench caught 26 of 30 mutants, and 19 of 20
+  in the control logic. Mutant 3, which inverts a bit of the region recorded
+  with a unit in the receive data skid, survives. That region holds back the
+  publication of its region's write pointer while the unit waits in the
+  skid, and no testbench run detects the loss of that hold. Mutants 15, 22
   and 23 survive as well. Mutant 15 changes a bound in the non-posted park,
   whose reachable cases a sweep in the credits run covers, and 22 and 23
   change clock structures (the lclk controller's test mux and the write
-  clock of a sequence map macro).
+  clock of a sequence map macro). In the control logic, mutant 112 survives.
+  It changes the deframer's split of a third TLP end in one block, which
+  only zero-length TLPs can give.

@@ -120,8 +120,8 @@ was empty. It failed with a bank conflict in four cycles:
 4. The replay reads word 0 while TLP 1 is written at words 1 and 2.
 
 Every other rule below was chosen by running the model with the other choice
-and reading its counterexample. Each counterexample is a directed test of the
-testbench.
+and reading its counterexample. Each counterexample calls for a directed test,
+listed under Directed tests from the counterexamples.
 
 Rules for the specification
 ---------------------------
@@ -158,8 +158,12 @@ The models pass only with these rules, which the specification must state.
 Directed tests from the counterexamples
 ---------------------------------------
 
-Every test is run at the ports of the block against a partner model on the
-PIPE lanes.
+Each test is meant to run at the ports of the block against a partner model
+on the PIPE lanes. The testbench covers rules 6 and 7 (runs errors and
+rx_stream). The replay unit bench covers rules 1, 3 and 4 with other stimuli:
+a Nak while granted TLPs are still in the framer, an Ack during a replay,
+and a stale Ack. The tests of rules 2 and 5, the timer sweep of rule 1 and
+the Acks of 4095 of rule 4 are not written.
 
 =====  ======================================================  ===========================================================
 Rule   Stimulus                                                Expected outcome
@@ -192,7 +196,7 @@ Reference model
 link CRCs of ``model/dll_crc.py``. It contains the classification and credit
 need of a TLP, the framing and the packer with at most MAX_STARTS starts in a
 32-byte block, lane striping, the receiver with its deframer, sequence check,
-shared header staging, class queues and ordering stamps, the credit gate, the
+common header staging, class queues and ordering stamps, the credit gate, the
 UpdateFC values with the header credit hold-back and the UpdateFC that keeps
 its totals until it is taken, the transmit replay buffer with the rules above,
 and Gray sequences for the data regions. The model has no link state, so it

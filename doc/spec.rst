@@ -12,10 +12,10 @@ follow the PCI Express Base Specification, Data Link Layer chapter, with the
 additions written here. Each direction moves eight dwords (32 bytes) per lclk
 cycle, which is 256 Gb/s.
 
-The block is one flat ASAP7 block, ``sokolov_dll``, of about 165,000 standard
-cells (a synthesis estimate, see Area) and 24 SRAM macros. The accelerator has
-two host ports, and the second port uses the same layout, so nothing in the
-block depends on which port it serves.
+The block is one flat ASAP7 block, ``sokolov_dll``, of about 170,000 standard
+cells from synthesis (169,673 for the final RTL, see Area) and 24 SRAM
+macros. The accelerator has two host ports, and the second port uses the
+same layout, so nothing in the block depends on which port it serves.
 
 The ports, registers and the outcome of every request that can meet another
 on one resource are given in the interface description. This page gives the
@@ -106,7 +106,7 @@ capture  1          0                           lclk and fclk through the pulse 
 =======  =========  ==========================  ===============================================
 
 Case analysis holds each controller's select at the pins
-``u_lclk_occ/u_test_mux/u_select/Y`` and ``u_fclk_occ/u_test_mux/u_select/Y``,
+``u_lclk_occ.u_test_mux.u_select/Y`` and ``u_fclk_occ.u_test_mux.u_select/Y``,
 at 0 in func and shift and at 1 in capture. In shift, scan_en is left free so
 that its buffer tree and every shift path are timed against tclk. Every port
 has a 4 ns budget against tclk in shift.
@@ -124,7 +124,7 @@ Each exception below is written into the constraint files with its reason.
   (``dll_sync``), a queue word read only under such a pointer, a level
   through a ``dll_sync`` (``fab_dl_up`` and the cross-domain resets), or a
   static test input. The Gray-coded pointer bits and the queue words are held
-  to a maximum data-path delay of one fclk period (0.833 ns), so that the
+  to a maximum data-path delay of 800 ps, within one fclk period, so that the
   receiving side sees at most one step of a pointer in flight.
 * The fall of scan_en in capture. The controller waits before its first
   pulse (see Clock controllers), and shift mode times the scan_en tree
@@ -138,8 +138,12 @@ Each exception below is written into the constraint files with its reason.
 * test_mode and the pulse-count inputs are static in each mode and are set
   by case analysis.
 * lrst_n and frst_n are asynchronous at the pins and enter only the
-  synchronizers of ``dll_reset``. They carry the test ports' 4 ns budget and
-  no other timing.
+  synchronizers of ``dll_reset``. They carry the test ports' 4 ns budget, and
+  their way into the synchronizers is bounded at 4.8 ns with its hold left
+  untimed.
+* In func and capture the chain ports carry no data. Paths from ``scan_in``
+  and to ``scan_out`` are bounded at 4.8 ns there, and their hold is left to
+  shift mode, which times them against tclk.
 
 Link format
 -----------
@@ -769,11 +773,11 @@ MAX_STARTS  Cells
 
 Keeping the modules apart costs cells, and a flat synthesis at MAX_STARTS 2
 gives about 164,000, so the block is planned at about 165,000 cells. The
-specification's ceiling is twice that, 330,000 cells, and sign-off allows 1.5
-times the ceiling. The
-largest units are the receive store (about 31,000 cells), the packer (about
-24,600), the receive egress (about 22,000), the five LCRC engines (about
-21,000) and the receive queue (about 17,600).
+synthesis of the final RTL gives 169,673 cells. The specification's ceiling
+is twice the plan, 330,000 cells, and sign-off allows 1.5 times the ceiling.
+The largest units are the receive store (about 31,000 cells), the packer
+(about 24,600), the receive egress (about 22,000), the five LCRC engines
+(about 21,000) and the receive queue (about 17,600).
 
 ==================  =====  ===============  ==========
 Macro               Count  Size (um)        Area (um2)
@@ -789,7 +793,8 @@ high. The cells, taps and macros of the MAX_STARTS 2 synthesis fill 51.8% of
 it at the start of placement, and 53.7% after placement. The earlier plan of
 414 um by 92 um assumed about 70,000 cells. This synthesis fixes the height,
 and the length stays until RTL freeze sets it. SLVT cells are 8.9% of the
-placed cells.
+placed cells in this estimate. The final layout holds 197,062 standard cells
+(28,703 um2), 6.3% of them SLVT.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -798,9 +803,10 @@ The IR drop limit is 3% of 0.7 V, or 21 mV per rail. At full rate the macros
 draw 70 mW (8 at 4 mW, 6 at 3 mW and 10 at 2 mW), and with the logic the block
 should draw about 150 mW, about 210 mA per rail. The supplies therefore use a
 mesh on M8 and M9 above the signal layers, M5 straps over the macros' M4
-supply pins, and supply pins on M9. The macro figures rest on their
-typical-only views, so the power is an estimate until the activity of the
-workload run is applied to the routed design.
+supply pins, and supply pins on M9. With the activity of the workload run at
+TT, the final layout draws 254.1 mW, and its static drop is 1.871% on VDD and
+1.985% on VSS. The macro figures rest on their typical-only views, so the
+power and the drop are estimates.
 
 Floorplan
 ---------
@@ -821,7 +827,10 @@ The macros form a row along the north edge. The register files stand in two
 tiers (56 um for the 64x64 and 67 um for the 128x64) and the replay banks in
 one tier of 42 um. Every macro has its pins on its west edge, so macros face
 each other in pairs, one of each pair mirrored, across a common channel of
-about 6 um that holds their registers and hold buffers.
+about 6 um that holds their registers and hold buffers. The 128x64 register
+files are the exception. Each of them stands mirrored, with its pins to the
+east and a channel of its own, because the router reaches their pins on a
+west edge only through the supply stripes that start inside the macro.
 
 * The receive queues (six header and four data register files) sit under the
   ``fab_rx_`` pins at the west end, next to the test ports.
@@ -849,7 +858,7 @@ cycle of their own.
 Test
 ----
 
-Every register is a scan flip-flop except 174 that stay plain flip-flops:
+Every register is a scan flip-flop except 175 that stay plain flip-flops:
 every register of the two clock controllers and the first stage of every
 synchronizer. The controllers make the clock that shifts and captures, so
 they must keep running while the chains shift. The first stage of a
@@ -860,6 +869,9 @@ There are 16 chains, 13 in lclk and 3 in fclk. Each chain stays within one
 clock domain, so no lockup latch is needed. The chains are stitched by
 location after a first global placement. Each one runs east along its band of
 the core and back west, so that it ends at the west end beside the scan pins.
+After the clock tree, each chain keeps its flip-flops but is stitched again,
+grouped by the branch above each leaf of the tree and then by leaf, so that
+few links join two leaves and need hold buffers in shift.
 The scan flip-flop (SDFH) has only an inverted output, so the chains invert
 at every stage, and a bit that passes an odd number of flip-flops arrives at
 ``scan_out`` inverted. The clock gates' test enable is scan_en.
@@ -880,7 +892,7 @@ Run         What it checks
 workload    sustained back-to-back minimum TLPs, prints ``FIGURE tx_dwords_per_cycle`` and gives the activity for power
 basic       TLPs of every class and size both ways, with Acks and UpdateFCs
 rx_order    ordering at the fabric with class readies held low and released
-rx_stream   a burst of 64 minimum TLPs of one class with the fabric stalled and released, then 2,000 cycles of minimum TLPs of each class in turn and mixed, with no Nak and no replay
+rx_stream   a burst of 64 minimum TLPs of one class with the fabric stalled and released, a partner beyond its posted header credit (Nak, overflow counter, every TLP delivered once), then 2,000 cycles of minimum TLPs of each class in turn and mixed with no Nak and no replay
 rx_data     payload streams at the link rate, exact data credit return
 errors      bad LCRC, bad sequence, EDB, framing and DLLP CRC errors, staging overflow, link loss without reset, and the counters
 replay      Nak, replay timer, REPLAY_NUM rollover and ``pipe_retrain_req``
@@ -901,8 +913,13 @@ Mutants, coverage and other simulations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Mutants of the RTL are run against the testbench from its first passing
-  version, and every surviving mutant leads to a better test.
-* Coverage is collected from RTL freeze.
+  version, and a surviving mutant leads to a better test where a port can
+  show it. On the RTL of commit 9469f1a, the testbench of commit c5b0170
+  catches 26 of 30 mutants (86.7%) and 19 of 20 in the control logic
+  (95.0%). Mutant 3, in the receive data skid, survives as a miss (see the
+  integration notes, section Known limits).
+* Coverage is collected from RTL freeze. The same RTL and testbench reach
+  99.7% of lines and 99.2% of branches.
 * Each clock controller is simulated alone. The simulation shows the exact
   pulse count, a pulse spacing equal to the functional period and no runt
   pulse at either mode change.
@@ -920,8 +937,9 @@ The Ack, Nak and replay rules are model-checked in Murphi before the RTL of
 the replay and sequence units. One model covers the messages between two link
 ends over a link that drops and corrupts packets, and the other covers the
 replay pipeline cycle by cycle. The models, what they leave out and what
-their writer decided are described with them in this documentation, and each
-counterexample is a testbench case.
+their writer decided are described with them in this documentation, with
+the directed test that each counterexample calls for and which of those
+tests are written.
 
 Sign-off
 ~~~~~~~~
@@ -929,7 +947,30 @@ Sign-off
 The design is judged at the slow and fast corners in every mode with
 extracted parasitics, together with equivalence, clock-domain crossings,
 electrical rules, the power grid and IR drop, DRC and LVS. The area and
-outline figures on this page are the estimates that fixed the floorplan,
-from ideal clocks and the macros' typical-only views. The routed layout's
-figures, and what is signed off, are given in the project's status and run
-records.
+outline figures in the sections above are the estimates that fixed the
+floorplan, from ideal clocks and the macros' typical-only views.
+
+The final layout is the RTL of commit 9469f1a built from an empty folder,
+up to routing with the flow of commit e1967b1 and through the ECO rounds and
+the final stage with that of commit a304477. The sign-off command's checks,
+run alone on it, and the project's checks give these figures.
+
+=======================  ==========================================================
+Figure                   Final layout
+=======================  ==========================================================
+setup, worst             +21.4 ps (capture at SS), func +29.0 ps, shift +84.8 ps
+hold, worst              +2.7 ps (shift at FF), func and capture +14.0 ps at FF
+slack items              54 of 54 pass, every mode at SS, TT and FF
+electrical, gatesim      19 of 19, and 24 of 24 (every test and seed, both netlists)
+power, IR drop           254.1 mW (workload run, TT), VDD 1.871%, VSS 1.985%
+DRC                      the deck's rules pass
+skew, clock slew         at most 51.5 ps and 77.7 ps, every mode and corner
+insertion delay at SS    func 331.5 / 340.1 ps, capture 366.4 / 374.1 ps,
+                         shift 479.2 / 489.8 ps (lclk / fclk)
+die, core                563.22 x 128.52 um (72,385 um2), 558.9 x 124.2 um
+cells                    197,062 placed and routed, 3,725 of them hold buffers
+=======================  ==========================================================
+
+Capture and shift miss the insertion delay limit of 350 ps, and the miss
+stands open with its cause in the sign-off configuration's pending list, so
+the block is not signed off.

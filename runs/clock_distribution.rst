@@ -65,7 +65,7 @@ layout                                 func            capture         shift
 =====================================  ==============  ==============  ==============
 7d6e713                                333.8 / 331.8   368.6 / 365.9   531.6 / 530.5
 attempt 3, frozen RTL                  309.2 / 303.8   344.0 / 337.9   454.2 / 449.3
-attempt 3, final RTL, from empty       331.5 / 340.0   366.4 / 374.1   479.2 / 489.8
+attempt 3, final RTL, from empty       331.5 / 340.1   366.4 / 374.1   479.2 / 489.8
 =====================================  ==============  ==============  ==============
 
 The frozen-RTL row comes from a layout built from the frozen RTL's netlist

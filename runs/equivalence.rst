@@ -83,4 +83,6 @@ mended          -39.3 ps, 16         -22.9 ps, 1
 The worst lclk path of the mended RTL runs from ``chunk_length_hot`` to
 ``shift_hot`` in the packer's emit decision, which the change does not
 touch, and the next from ``emit`` into the replay read. Timing after routing
-and the ECO rounds has not been run on the mended RTL.
+and the ECO rounds had not been run on the mended RTL at the time. The
+final layout is built from it, and the record of the release run gives its
+timing.

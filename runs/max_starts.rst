@@ -41,7 +41,8 @@ ceiling is 100,000 cells, and sign-off allows a synthesized netlist of 1.5
 times that (150,000 logic cells), so the size check will fail at MAX_STARTS
 2 until the receive store, the packer, the receive egress and the receive
 queue shrink. Most of their cells are registers and multiplexers of 128-bit
-and 256-bit words.
+and 256-bit words. The specification's ceiling was later raised to 330,000
+cells, which the synthesis of the final RTL (169,673 cells) meets.
 
 The core follows from the MAX_STARTS 2 synthesis: 25,300 um2 of cells after
 the scan swap, 9,644 um2 of macros and about 11,300 taps give 551.6 um by

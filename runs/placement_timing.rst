@@ -59,7 +59,8 @@ everything but the bound on scan_en into the controllers' synchronizers,
 which missed 4.8 ns by 216 ps: once the controllers stand at the middle of
 the long edges, scan_en needs about 900 ps through its buffers from the west
 end. The bound is now 5.5 ns, with 1.5 ns for that tree, and repair also
-buffers the nets of scan_en and test_mode (``repair_design -case_ports``).
+buffers the nets of scan_en and test_mode (``repair_design_with_case_ports`` in the tools layer).
+The constraints now bound scan_en into the synchronizers at 6.0 ns.
 Shift then meets with 317 ps left. SLVT cells are 8.9% of the total.
 
 An earlier run on older RTL read -488 ps on lclk and -717 ps on fclk, and a

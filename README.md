@@ -54,7 +54,7 @@ check fails on the insertion delay of capture and shift mode alone.
 | SLVT share | at most 35% | 6.3% | final layout (RTL 9469f1a, flow a304477), `make checks` |
 | outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 51.8% start; die 563.22 x 128.52 um, 72,385 um2 | final layout (RTL 9469f1a, flow a304477) |
 | skew | at most 80 ps per domain | at most 51.5 ps (every mode and corner) | final layout (RTL 9469f1a, flow a304477), `make checks` |
-| insertion delay, pin to flop | at most 350 ps | func 331.5 / 340.0 ps; capture 366.4 / 374.1 ps and shift 479.2 / 489.8 ps at SS (open) | final layout (RTL 9469f1a, flow a304477), `make checks` |
+| insertion delay, pin to flop | at most 350 ps | func 331.5 / 340.1 ps; capture 366.4 / 374.1 ps and shift 479.2 / 489.8 ps at SS (open) | final layout (RTL 9469f1a, flow a304477), `make checks` |
 | clock slew | the SDC's 80 ps | at most 77.7 ps | final layout (RTL 9469f1a, flow a304477), `make checks` |
 | IR drop | at most 3% per rail | VDD 1.871%, VSS 1.985% at 254.1 mW (workload run, TT) | final layout (RTL 9469f1a, flow a304477), sign-off power and IR checks alone |
 | DRC, LVS | none | router: no marker; the deck's 258 rules: none; LVS not run on the final layout | final layout (RTL 9469f1a, flow a304477), sign-off DRC check alone; LVS passed in the whole run on the layout of 0cb9dbe |
@@ -146,7 +146,7 @@ Other targets: `make place`, `make final` (the routed block), `make views`
 (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, flattened SDC of the
 three modes), `make final-timing`, `make hold-buffers`, `make unit-tests`,
 `make checks` and `make checks-selftest`
-(see doc/checks.rst), `make timing`, `make units MAX_STARTS=N` (cell count
+(see Project checks in the documentation), `make timing`, `make units MAX_STARTS=N` (cell count
 per unit), `make occ-sim`, `make xprop-sim`, `make model` (outside CI),
 `make picture`.
 
