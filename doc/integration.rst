@@ -457,7 +457,13 @@ limits below apply to it as built.
   in the control logic. Mutant 3, which inverts a bit of the region recorded
   with a unit in the receive data skid, survives. That region holds back the
   publication of its region's write pointer while the unit waits in the
-  skid, and no testbench run detects the loss of that hold. Mutants 15, 22
+  skid. The rx_data run steps lclk one cycle at a time while fclk runs
+  ahead on capture pulses, and fails when the hold is lost for every lane,
+  but the mutant inverts the bit for one lane alone (lane 4 into half 0),
+  and no run puts a unit there. The payload of a TLP in the second slot of a
+  block starts at dword 5 or later, behind the first TLP's LCRC, END, STP,
+  sequence number and header, so the mutant is taken as unreachable. That
+  argument has not been proved. Mutants 15, 22
   and 23 survive as well. Mutant 15 changes a bound in the non-posted park,
   whose reachable cases a sweep in the credits run covers, and 22 and 23
   change clock structures (the lclk controller's test mux and the write

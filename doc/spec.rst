@@ -893,7 +893,7 @@ workload    sustained back-to-back minimum TLPs, prints ``FIGURE tx_dwords_per_c
 basic       TLPs of every class and size both ways, with Acks and UpdateFCs
 rx_order    ordering at the fabric with class readies held low and released
 rx_stream   a burst of 64 minimum TLPs of one class with the fabric stalled and released, a partner beyond its posted header credit (Nak, overflow counter, every TLP delivered once), then 2,000 cycles of minimum TLPs of each class in turn and mixed with no Nak and no replay
-rx_data     payload streams at the link rate, exact data credit return
+rx_data     payload streams at the link rate, exact data credit return, and 32 bursts with lclk stepped one cycle at a time while fclk runs ahead on capture pulses, so that no unit is read before it is written
 errors      bad LCRC, bad sequence, EDB, framing and DLLP CRC errors, staging overflow, link loss without reset, and the counters
 replay      Nak, replay timer, REPLAY_NUM rollover and ``pipe_retrain_req``
 config      configuration reads and writes during traffic, and credit return
@@ -916,8 +916,9 @@ Mutants, coverage and other simulations
   version, and a surviving mutant leads to a better test where a port can
   show it. On the RTL of commit 9469f1a, the testbench of commit c5b0170
   catches 26 of 30 mutants (86.7%) and 19 of 20 in the control logic
-  (95.0%). Mutant 3, in the receive data skid, survives as a miss (see the
-  integration notes, section Known limits).
+  (95.0%). Mutant 3, in the receive data skid, survives. It is argued
+  unreachable, without a proof (see the integration notes, section Known
+  limits).
 * Coverage is collected from RTL freeze. The same RTL and testbench reach
   99.7% of lines and 99.2% of branches.
 * Each clock controller is simulated alone. The simulation shows the exact
