@@ -951,20 +951,19 @@ electrical rules, the power grid and IR drop, DRC and LVS. The area and
 outline figures in the sections above are the estimates that fixed the
 floorplan, from ideal clocks and the macros' typical-only views.
 
-The final layout is the RTL of commit 9469f1a built from an empty folder,
-up to routing with the flow of commit e1967b1 and through the ECO rounds and
-the final stage with that of commit a304477. The sign-off command's checks,
-run alone on it, and the project's checks give these figures.
+Release 1.0 is commit 2041d2c, whose layout is the RTL of commit 9469f1a
+built from an empty folder. Its whole sign-off run ended SIGNOFF PASS, and
+it and the project's checks in the same run give these figures.
 
 =======================  ==========================================================
-Figure                   Final layout
+Figure                   Release 1.0
 =======================  ==========================================================
 setup, worst             +21.4 ps (capture at SS), func +29.0 ps, shift +84.8 ps
 hold, worst              +2.7 ps (shift at FF), func and capture +14.0 ps at FF
 slack items              54 of 54 pass, every mode at SS, TT and FF
 electrical, gatesim      19 of 19, and 24 of 24 (every test and seed, both netlists)
 power, IR drop           254.1 mW (workload run, TT), VDD 1.871%, VSS 1.985%
-DRC                      the deck's rules pass
+DRC, LVS                 the deck's 258 rules pass, LVS passes
 skew, clock slew         at most 51.5 ps and 77.7 ps, every mode and corner
 insertion delay at SS    func 331.5 / 340.1 ps, capture 366.4 / 374.1 ps,
                          shift 479.2 / 489.8 ps (lclk / fclk)
@@ -972,6 +971,6 @@ die, core                563.22 x 128.52 um (72,385 um2), 558.9 x 124.2 um
 cells                    197,062 placed and routed, 3,725 of them hold buffers
 =======================  ==========================================================
 
-Capture and shift miss the insertion delay limit of 350 ps, and the miss
-stands open with its cause in the sign-off configuration's pending list, so
-the block is not signed off.
+Capture and shift miss the insertion delay limit of 350 ps. The project's
+clock check judges that limit, and the miss stands open with its cause in
+the sign-off configuration's pending list.

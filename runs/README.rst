@@ -34,9 +34,12 @@ whole run, 0cb9dbe layout  whole sign-off       +0.2          0                -
 routed, 5.4 um M8 mesh     GDS, slack sign-off  +12.6         0                +12.5      0         0 / --   29,559
 changes after freeze       bench, sign-off      --            --               --         --        --       --
 final, clock distribution  GDS, slack sign-off  +29.0         0                +2.7       0         0 / 0    28,703
+release 1.0 (2041d2c)      whole sign-off       +29.0         0                +2.7       0         0 / 0    28,703
 =========================  ===================  ============  ===============  =========  ========  =======  ==========
 
-The records below say what each run decided.
+The records below say what each run decided. ``signoff.csv`` holds the
+figures that the release run's ``--record`` wrote; the sign-off command
+generates it, and the record check of every later whole run compares with it.
 
 .. toctree::
 
@@ -54,3 +57,4 @@ The records below say what each run decided.
    routed_mesh
    changes_after_freeze
    clock_distribution
+   release
