@@ -35,6 +35,7 @@ routed, 5.4 um M8 mesh     GDS, slack sign-off  +12.6         0                +
 changes after freeze       bench, sign-off      --            --               --         --        --       --
 final, clock distribution  GDS, slack sign-off  +29.0         0                +2.7       0         0 / 0    28,703
 release 1.0 (2041d2c)      whole sign-off       +29.0         0                +2.7       0         0 / 0    28,703
+rx_data stepped (06f03b8)  bench, sign-off      --            --               --         --        --       --
 =========================  ===================  ============  ===============  =========  ========  =======  ==========
 
 The records below say what each run decided. ``signoff.csv`` holds the
@@ -58,3 +59,4 @@ generates it, and the record check of every later whole run compares with it.
    changes_after_freeze
    clock_distribution
    release
+   mutant_skid

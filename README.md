@@ -42,23 +42,24 @@ Every figure below comes from the release run (the sign-off command, or
 
 | target | specification | measured | run |
 |---|---|---|---|
-| transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 | release run, bench `workload` |
-| receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 | release run, bench `workload` |
-| setup, func, capture and shift at SS, TT and FF | met | +21.4 ps (capture at SS), +29.0 ps func, +84.8 ps shift | release run, slack |
-| hold, every mode and corner | met | +2.7 ps (shift at FF), +14.0 ps func and capture at FF | release run, slack |
-| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 169,120 without buffers and ties; 197,062 standard cells placed and routed | release run, size and placement |
-| SLVT share | at most 35% | 6.3% | release run, `make checks` |
-| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 51.8% start; die 563.22 x 128.52 um, 72,385 um2 | release run, goals and `make checks` |
-| skew | at most 80 ps per domain | at most 51.5 ps (every mode and corner) | release run, `make checks` |
-| insertion delay, pin to flop | at most 350 ps | func 331.5 / 340.1 ps; capture 366.4 / 374.1 ps and shift 479.2 / 489.8 ps at SS (open) | release run, `make checks` |
-| clock slew | the SDC's 80 ps | at most 77.7 ps | release run, `make checks` |
-| IR drop | at most 3% per rail | VDD 1.871%, VSS 1.985% at 254.1 mW (workload run, TT) | release run, power and IR |
-| DRC, LVS | none | the deck's 258 rules: no marker; LVS passes | release run |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | release run |
-| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 95.0% of control (19 of 20) | release run |
-| gate-level tests | every test | 24 of 24, synthesized and final netlist | release run |
-| scan shift | every chain | 16 chains, every bit | release run, `make checks` |
-| hold buffers | (none set) | 3,725, from 15,783 on the layout of 7d6e713 | final layout, `make hold-buffers` |
+| transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 | release run (2041d2c), bench `workload` |
+| receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 | release run (2041d2c), bench `workload` |
+| receive rate with both PHYs' latency | 8 dwords per cycle | about 6.4 with 11 cycles for both PHYs (open) | review row T2, arithmetic on the header credit loop, RTL 9469f1a; no bench run |
+| setup, func, capture and shift at SS, TT and FF | met | +21.4 ps (capture at SS), +29.0 ps func, +84.8 ps shift | release run (2041d2c), slack |
+| hold, every mode and corner | met | +2.7 ps (shift at FF), +14.0 ps func and capture at FF | release run (2041d2c), slack |
+| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 169,120 without buffers and ties; 197,062 standard cells placed and routed | release run (2041d2c), size and placement |
+| SLVT share | at most 35% | 6.3% | release run (2041d2c), `make checks` |
+| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 51.8% start; die 563.22 x 128.52 um, 72,385 um2 | release run (2041d2c), goals and `make checks` |
+| skew | at most 80 ps per domain | at most 51.5 ps (every mode and corner) | release run (2041d2c), `make checks` |
+| insertion delay, pin to flop | at most 350 ps | func 331.5 / 340.1 ps; capture 366.4 / 374.1 ps and shift 479.2 / 489.8 ps at SS (open) | release run (2041d2c), `make checks` |
+| clock slew | the SDC's 80 ps | at most 77.7 ps | release run (2041d2c), `make checks` |
+| IR drop | at most 3% per rail | VDD 1.871%, VSS 1.985% at 254.1 mW (workload run, TT) | release run (2041d2c), power and IR |
+| DRC, LVS | none | the deck's 258 rules: no marker; LVS passes | release run (2041d2c) |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | release run (2041d2c) |
+| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 95.0% of control (19 of 20) | release run (2041d2c) |
+| gate-level tests | every test | 24 of 24, synthesized and final netlist | release run (2041d2c) |
+| scan shift | every chain | 16 chains, every bit | release run (2041d2c), `make checks` |
+| hold buffers | (none set) | 3,725, from 15,783 on the layout of 7d6e713 | `make hold-buffers` on the layout of release 1.0 (2041d2c builds it byte for byte) |
 
 What is signed off: the sign-off command's whole run on release 1.0. The
 hand-off views (GDS, LEF, Liberty at SS, TT and FF written one corner a
@@ -67,19 +68,21 @@ description) build from the judged layout with `make views`, and their own
 check passes. The integration notes give the chip team what it needs to
 place the block twice.
 
-What is not signed off, or open:
+What is not signed off, or open (each miss a row in `signoff/pending` with its figure):
 
 - the insertion delay in capture and shift mode (row `clock_insertion` in
   `signoff/pending`), after three attempts at the distribution (record
   "Clock distribution, scan order and hold buffers");
-- review rows T2 and T3 (the header credit window of 32 and the held
-  UpdateFC fields cost rate when one class streams alone against a slow
-  partner);
-- mutant 3 (dll_rx_queue skid region) survives. It inverts the region hold
+- review rows T2 and T3: the header credit window of 32 takes a mix of two
+  classes to about 6.4 dwords per cycle once both PHYs add 11 cycles, and
+  the held UpdateFC fields take a class streamed alone from about 0.82 to
+  0.67 TLPs per cycle beside long transmit TLPs (rows `receive_rate_window`
+  and `receive_rate_held_fc`);
+- mutant 3 (dll_rx_queue skid region, row `mutant_3`) survives. It inverts the region hold
   for one lane alone, which no run reaches, and is argued unreachable
   without a proof. Mutants 15, 22, 23 and 112 survive as unreachable through
   the ports by any input that the specification allows, also without a
-  proof.
+  proof. The mutants check passes with them, so they have no row.
 
 After the release, commit 06f03b8 adds stepped-lclk bursts to the rx_data
 run. It changes only the testbench, and the command's bench, coverage,
