@@ -39,10 +39,11 @@ rx_data stepped (06f03b8)  bench, sign-off      --            --               -
 designed clocks, first     GDS                  +17.0         0                +14.3      0         0 / --   --
 designed, escaped names    GDS, slack sign-off  --            --               --         0         0 / --   --
 designed clocks (924e9ac)  GDS, sign-off parts  +48.9         0                +3.7       0         0 / 0    28,873
+release 1.1 (7c69acf)      whole sign-off       +48.9         0                +3.7       0         0 / 0    28,873
 =========================  ===================  ============  ===============  =========  ========  =======  ==========
 
 The records below say what each run decided. ``signoff.csv`` holds the
-figures that the release run's ``--record`` wrote; the sign-off command
+figures that release 1.1's run wrote with ``--record``; the sign-off command
 generates it, and the record check of every later whole run compares with it.
 
 .. toctree::
@@ -66,3 +67,4 @@ generates it, and the record check of every later whole run compares with it.
    clock_figures
    clock_budget
    clock_designed
+   release_1_1

@@ -269,7 +269,9 @@ not as one whole run::
 
 The same run's sdc, constrained, exceptions and clocks checks had not ended
 when this record was written, so they are not judged here; they passed on
-release 1.0 with the same constraints.
+release 1.0 with the same constraints. The whole run of release 1.1
+(record "Release run of release 1.1") later judged all four on the same
+layout, and they passed.
 
 Worst slack in ps by the slack check, setup / hold:
 
