@@ -152,7 +152,7 @@ tclk may stop in func.
 
 The insertion delay below is taken from the clock pin to the latest register
 or macro clock pin of each domain, in the clock reports of the layout that
-``make final`` builds at commit 924e9ac, which is not released yet. Skew within a domain is at most
+``make final`` builds for release 1.1 (commit 7c69acf). Skew within a domain is at most
 66.7 ps (lclk) and 51.5 ps (fclk) at SS and 46.0 ps and 43.0 ps at FF, and
 the clock slew is at most 72.7 ps, in every mode.
 
@@ -419,23 +419,20 @@ estimates until the macros are characterized at every corner.
 Known limits
 ------------
 
-Release 1.0 (commit 2041d2c) is signed off: the whole sign-off run on it
-ended SIGNOFF PASS. It meets setup (worst +21.4 ps, capture at SS) and hold
-(worst +2.7 ps, shift at FF) in every mode at SS, TT and FF, its electrical,
-power, IR drop, DRC and LVS checks pass, and the gate-level tests pass on
-the synthesized and the final netlist, every test at every seed. The
-insertion delay in capture and shift still misses the specification's limit,
-which the project's own clock check judges, and stands open. The limits
-below apply to the block as built.
+Release 1.1 (commit 7c69acf) is signed off: its whole sign-off run ended
+SIGNOFF PASS. It meets setup (worst +48.9 ps, func and capture at SS) and
+hold (worst +3.7 ps, shift at FF) in every mode at SS, TT and FF, its
+electrical, power, IR drop, DRC and LVS checks pass, and the gate-level
+tests pass on the synthesized and the final netlist, every test at every
+seed. The insertion delay in shift mode still misses the specification's
+limit, which the project's own clock check judges, and stands open. The
+limits below apply to the block as built.
 
-* Release 1.0's insertion delay in capture (366.4 ps and 374.1 ps at SS)
-  and in shift (479.2 ps and 489.8 ps at SS) is over the specification's
-  350 ps. The designed clock distribution of commit 924e9ac brings capture
-  within it and leaves shift at 431.0 ps and 422.6 ps (see Clocks). Its
-  layout has not had the whole sign-off run of a release, so release 1.0
-  stays the signed-off block until release 1.1 is made.
-* Hold inside the block is thin in shift mode at FF (+2.7 ps, against
-  +14.0 ps in func and capture). Flat timing at the top can read hold inside
+* The insertion delay in shift mode (431.0 ps and 422.6 ps at SS) is over
+  the specification's 350 ps (see Clocks). Func and capture meet it.
+  Release 1.0 (commit 2041d2c) missed it in capture and shift as well.
+* Hold inside the block is thin at FF (+3.7 ps in shift, +6.7 ps in func
+  and capture). Flat timing at the top can read hold inside
   a block a few ps worse than the block alone, because the parasitics at the
   block edge and the top's clock arrival differ. Time shift hold at FF flat,
   with the block's netlist and SPEF, before tape-out.

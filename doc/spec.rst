@@ -984,31 +984,31 @@ electrical rules, the power grid and IR drop, DRC and LVS. The area and
 outline figures in the sections above are the estimates that fixed the
 floorplan, from ideal clocks and the macros' typical-only views.
 
-Release 1.0 is commit 2041d2c, whose layout is the RTL of commit 9469f1a
-built from an empty folder. Its whole sign-off run ended SIGNOFF PASS, and
-it and the project's checks in the same run give these figures.
+Release 1.1 is commit 7c69acf. Its layout is the RTL of commit 9469f1a
+with the designed clock distribution (see Clock distribution), built from
+an empty folder. Its whole sign-off run ended SIGNOFF PASS, and it and the
+project's checks in the same run give these figures, beside those of
+release 1.0 (commit 2041d2c).
 
-=======================  ==========================================================
-Figure                   Release 1.0
-=======================  ==========================================================
-setup, worst             +21.4 ps (capture at SS), func +29.0 ps, shift +84.8 ps
-hold, worst              +2.7 ps (shift at FF), func and capture +14.0 ps at FF
-slack items              54 of 54 pass, every mode at SS, TT and FF
-electrical, gatesim      19 of 19, and 24 of 24 (every test and seed, both netlists)
-power, IR drop           254.1 mW (workload run, TT), VDD 1.871%, VSS 1.985%
-DRC, LVS                 the deck's 258 rules pass, LVS passes
-skew, clock slew         at most 51.5 ps and 77.7 ps, every mode and corner
-insertion delay at SS    func 331.5 / 340.1 ps, capture 366.4 / 374.1 ps,
-                         shift 479.2 / 489.8 ps (lclk / fclk)
-die, core                563.22 x 128.52 um (72,385 um2), 558.9 x 124.2 um
-cells                    197,062 placed and routed, 3,725 of them hold buffers
-=======================  ==========================================================
+=======================  ===================================  =====================================
+Figure                   Release 1.0                          Release 1.1
+=======================  ===================================  =====================================
+setup, worst             +21.4 ps (capture at SS)             +48.9 ps (func and capture at SS)
+hold, worst              +2.7 ps (shift at FF)                +3.7 ps (shift at FF)
+hold, func and capture   +14.0 ps at FF                       +6.7 ps at FF
+slack items              54 of 54                             54 of 54
+electrical, gatesim      19 of 19, 24 of 24                   19 of 19, 24 of 24
+power (workload, TT)     254.1 mW                             262.3 mW
+IR drop, VDD / VSS       1.871% / 1.985%                      2.451% / 2.405%
+DRC, LVS                 pass                                 pass
+skew, clock slew         at most 51.5 ps and 77.7 ps          at most 66.7 ps and 72.7 ps
+insertion, func (SS)     331.5 / 340.1 ps                     303.5 / 293.3 ps
+insertion, capture (SS)  366.4 / 374.1 ps                     338.5 / 327.5 ps
+insertion, shift (SS)    479.2 / 489.8 ps                     431.0 / 422.6 ps
+cells placed             197,062, 3,725 hold buffers          196,862, 2,829 hold buffers
+die, core                563.22 x 128.52 um, 558.9 x 124.2    the same
+=======================  ===================================  =====================================
 
-Capture and shift miss the insertion delay limit of 350 ps on release 1.0.
-The designed clock distribution (see Clock distribution) gives, on the
-layout that ``make final`` builds at commit 924e9ac, func 303.5 / 293.3 ps,
-capture 338.5 / 327.5 ps and shift 431.0 / 422.6 ps at SS, skew of at most
-66.7 ps and clock slew of at most 72.7 ps. Shift still misses the limit,
-which the project's clock check judges, and the miss stands open with its
-cause in the sign-off configuration's pending list. That layout has not had
-the whole sign-off run of a release.
+Insertion delay is given as lclk / fclk. Shift still misses the insertion
+delay limit of 350 ps, which the project's clock check judges, and the miss
+stands open with its cause in the sign-off configuration's pending list.
