@@ -130,6 +130,10 @@ the timer sees it, and prints each cell with its fanout, load, driven wire
 length and delay. It then walks each tree from the controller's output mux
 and gives, for every level, its cells and their least and greatest stage
 delay, and in shift the tclk line from the port to each controller.
+It stops with an error ("no net ... in the layout") where a clock net's name
+holds escaped characters, since it looks the net up in the database by the
+timer's name. The flow names its clock nets without escapes, so the layouts
+in these records were read in full, but the script was not mended.
 
 The latest register is the same in every mode:
 u_receive.u_store.g_entry[29].hdr[126] for lclk and

@@ -78,6 +78,14 @@ shift     +151.7 / +31.0   +299.2 / +20.1   +377.3 / +3.7
 capture   +48.9 / +31.0    +176.3 / +20.1   +233.7 / +6.7
 ========  ===============  ===============  ===============
 
+The worst setup and hold margins are above release 1.0's (+21.4 ps setup,
+capture at SS, and +2.7 ps hold, shift at FF). Cell by cell, 12 of the 18
+margins are smaller than release 1.0's: hold at SS and TT in every mode (by
+0.4 and 1.6 ps), setup at FF in every mode (by 1.3 to 20.3 ps), shift setup
+at TT (315.1 to 299.2 ps) and hold at FF in func and capture (14.0 to
+6.7 ps). The six others grew. This stands open in the pending list (row
+``slack_margins``).
+
 The worst hold path, shift at FF, runs from ``scan_en`` through two
 inverters and a buffer of its fanout tree to the scan enable of a receive
 egress register. Its
@@ -142,6 +150,9 @@ wire length                    1.87 m                     1.85 m
 sign-off command's time        4 h 36 min                 4 h 8 min
 views and checks               separate steps             in the same command
 =============================  =========================  =========================
+
+After this record and the README landed, ``.ci/run`` passed on a clean
+clone of commit 9b2eb35 with an empty home folder (``make ci`` 1,452 s).
 
 What went unchecked
 -------------------

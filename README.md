@@ -57,20 +57,20 @@ and each other row names the target that gave its figure.
 | transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 | release 1.1 run (7c69acf), bench `workload` |
 | receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 | release 1.1 run (7c69acf), bench `workload` |
 | receive rate with both PHYs' latency | 8 dwords per cycle | about 6.4 with 11 cycles for both PHYs (open) | review row T2, arithmetic on the header credit loop, RTL 9469f1a; no bench run |
-| setup, func, capture and shift at SS, TT and FF | met | +48.9 ps (func and capture at SS), +151.7 ps shift; release 1.0: +21.4 ps (capture at SS) | release 1.1 run, slack |
-| hold, every mode and corner | met | +3.7 ps (shift at FF), +6.7 ps func and capture at FF; release 1.0: +2.7 ps (shift at FF), +14.0 ps func and capture | release 1.1 run, slack |
-| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 169,119 without buffers and ties; 196,862 standard cells placed and routed | release 1.1 run, size and placement |
-| SLVT share | at most 35% | 7.1% | release 1.1 run, `make checks` |
-| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 51.8% start; die 563.22 x 128.52 um, 72,385 um2 | release 1.1 run, `make checks` |
-| skew | at most 80 ps per domain | at most 66.7 ps (lclk) and 51.5 ps (fclk), every mode and corner | release 1.1 run, `make checks` |
-| insertion delay, pin to flop | at most 350 ps | func 303.5 / 293.3 ps, capture 338.5 / 327.5 ps; shift 431.0 / 422.6 ps at SS (open) | release 1.1 run, `make checks` |
-| clock slew | the SDC's 80 ps | at most 72.7 ps | release 1.1 run, `make checks` |
-| IR drop | at most 3% per rail | VDD 2.451%, VSS 2.405% at 262.3 mW (workload run, TT) | release 1.1 run, power and IR |
-| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.1 run, drc and lvs |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | release 1.1 run |
-| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 95.0% of control (19 of 20) | release 1.1 run |
-| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.1 run, gatesim |
-| scan shift | every chain | 16 chains, every bit | release 1.1 run, `make checks` |
+| setup, func, capture and shift at SS, TT and FF | met | +48.9 ps (func and capture at SS), +151.7 ps shift; release 1.0: +21.4 ps (capture at SS) | release 1.1 run (7c69acf), slack |
+| hold, every mode and corner | met | +3.7 ps (shift at FF), +6.7 ps func and capture at FF; release 1.0: +2.7 ps (shift at FF), +14.0 ps func and capture | release 1.1 run (7c69acf), slack |
+| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 169,119 without buffers and ties; 196,862 standard cells placed and routed | release 1.1 run (7c69acf), size and placement |
+| SLVT share | at most 35% | 7.1% | release 1.1 run (7c69acf), `make checks` |
+| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 51.8% start; die 563.22 x 128.52 um, 72,385 um2 | release 1.1 run (7c69acf), `make checks` |
+| skew | at most 80 ps per domain | at most 66.7 ps (lclk) and 51.5 ps (fclk), every mode and corner | release 1.1 run (7c69acf), `make checks` |
+| insertion delay, pin to flop | at most 350 ps | func 303.5 / 293.3 ps, capture 338.5 / 327.5 ps; shift 431.0 / 422.6 ps at SS (open) | release 1.1 run (7c69acf), `make checks` |
+| clock slew | the SDC's 80 ps | at most 72.7 ps | release 1.1 run (7c69acf), `make checks` |
+| IR drop | at most 3% per rail | VDD 2.451%, VSS 2.405% at 262.3 mW (workload run, TT) | release 1.1 run (7c69acf), power and IR |
+| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.1 run (7c69acf), drc and lvs |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | release 1.1 run (7c69acf) |
+| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 95.0% of control (19 of 20) | release 1.1 run (7c69acf) |
+| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.1 run (7c69acf), gatesim |
+| scan shift | every chain | 16 chains, every bit | release 1.1 run (7c69acf), `make checks` |
 | hold buffers | (none set) | 2,829, against 3,725 on release 1.0 | `make hold-buffers` on the layout of 924e9ac, byte-identical to release 1.1's |
 
 What is signed off: the sign-off command's whole run on release 1.1. The
@@ -86,6 +86,12 @@ What is not signed off, or open (each miss a row in `signoff/pending` with its f
   422.6 ps at SS, about 56 ps above its floor (record "Designed clock
   distribution"). The specification's clock table gives tclk no insertion
   limit, while the project's clock check holds shift to 350 ps;
+- the slack margins mode by mode (row `slack_margins`): the worst setup
+  (+48.9 ps) and the worst hold (+3.7 ps) are above release 1.0's (+21.4
+  and +2.7 ps), but 12 of the 18 mode and corner margins are smaller, most
+  by under 2 ps. Hold in func and capture at FF fell from +14.0 to +6.7 ps,
+  and shift setup from +315.1 to +299.2 ps at TT and from +397.6 to
+  +377.3 ps at FF;
 - review rows T2 and T3: the header credit window of 32 takes a mix of two
   classes to about 6.4 dwords per cycle once both PHYs add 11 cycles, and
   the held UpdateFC fields take a class streamed alone from about 0.82 to
