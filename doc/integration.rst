@@ -276,9 +276,10 @@ description, section Resets at the ports.
 
 A fall of ``pipe_link_up`` without a reset keeps the transmit queue and the
 non-posted park, loses the TLPs already granted, and delivers every
-committed receive TLP. The link comes back only after the fabric has taken
-them, so if the fabric holds a class ready low, the link stays down
-(specification, section Link loss without a reset).
+committed receive TLP. The link waits for the receive queues, so if the
+fabric holds a class ready low, the link stays down. TLPs that the egress has
+read may still wait for their ready, so the link can come back before the
+fabric has taken them (specification, section Link loss without a reset).
 
 Hold both reset pins high in shift and capture. The second stages of the
 reset synchronizers lie on the scan chains, so the patterns control the
@@ -326,8 +327,9 @@ Shift and capture
    pulse comes on the 10th edge of the raw clock after the fall of scan_en at
    the pin.
 4. Keep scan_en low for at least 2 tclk periods (20 ns), so that the pulses
-   finish. A rise during the wait cancels the capture. A rise during the
-   pulses opens the tclk gate under them and must not happen.
+   finish. A rise of scan_en before the 7th raw clock edge after its fall
+   cancels the capture. A later rise, until the pulses have ended, must not
+   happen.
 5. Raise scan_en and shift the result out while the next pattern shifts in.
 
 Keep test_mode and the pulse counts stable from before scan_en falls until it

@@ -100,8 +100,9 @@ counts must be stable before scan_en falls and until it rises again. In
 capture, each clock controller gives its first pulse on the 10th edge of its
 raw clock after the fall of scan_en at the pin, and the pulses are one
 functional period apart. scan_en must then stay low for at least 2 tclk
-periods (20 ns) so that the pulses finish. A rise of scan_en during the wait
-before the first pulse cancels the capture.
+periods (20 ns) so that the pulses finish. A rise of scan_en before the 7th
+raw clock edge after its fall cancels the capture. A later rise, until the
+pulses have ended, must not happen.
 
 Port timing
 -----------
@@ -143,7 +144,8 @@ Transmit stream format
   seen in fclk.
 * ``fab_tx_ready`` falls when the beats in the transmit queue (as seen through
   the synchronized read pointer), the beat in the ingress register and the
-  beat accepted in this cycle reach 64.
+  beat accepted in this cycle reach 64. The framer reads up to 5 beats ahead
+  of the gate, so while no TLP is granted the fabric can transfer 69 beats.
 * ``fab_tx_ready`` is low while either domain is in reset.
 
 The TLP header fields that the block reads are those of the PCI Express
@@ -219,7 +221,8 @@ Receive errors
 
 A TLP is committed only when its LCRC and sequence number pass and it finds
 room. The table gives the outcome of every other case. Several errors of one
-kind in one block count once.
+kind in one block count once. A TLP counts in the block that holds the dword
+two before its END.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +238,9 @@ kind in one block count once.
      - discarded, Nak
      - 0x05
    * - duplicate TLP (sequence number behind NEXT_RCV_SEQ)
-     - discarded, Ack scheduled in the next cycle
+     - discarded, Ack scheduled in the next cycle, and the Ack coalescing
+       timer starts, so a second Ack of the same number follows when it
+       expires
      - none
    * - TLP that finds no room in the staging pool, which happens only if the
        partner exceeds its header credits
@@ -246,10 +251,15 @@ kind in one block count once.
      - treated as a staging overflow, Nak
      - 0x06
    * - block with any ``pipe_rx_valid`` bit low inside a TLP, a TLP with no
-       END within 10 blocks, a start inside a TLP, or more than ``MAX_STARTS``
-       starts in a block
-     - framing error, block dropped, Nak
+       END in the 10 blocks after its STP's block (the 11th block is
+       dropped), an STP inside a TLP, or more than ``MAX_STARTS`` starts in a
+       block
+     - framing error, the block's TLPs dropped, Nak
      - 0x08
+   * - SDP inside a TLP
+     - taken as a DLLP, and the TLP ends at the DLLP's END, so it fails its
+       LCRC: discarded, Nak
+     - 0x04
    * - block with any ``pipe_rx_valid`` bit low between packets
      - taken as idle
      - none
@@ -259,6 +269,10 @@ kind in one block count once.
    * - TLP received in DL_Inactive
      - dropped without Ack or Nak
      - none
+
+The first ``MAX_STARTS`` DLLPs of a block with a framing error are still
+checked (0x09) and used, unless a ``pipe_rx_valid`` bit is low. DLLPs are
+found by their SDP and END alone.
 
 Each Nak leads to a replay by the partner, so an overflow costs throughput,
 not data.
@@ -315,18 +329,18 @@ These latencies were measured in simulation on an idle link. The request
 signals are the internal requests of the sequence check (``ack_request``,
 ``nak_request``) and of the credit unit (``fc_request``).
 
-======================================================  ===================================  ===================================
-From                                                    To                                   Latency
-======================================================  ===================================  ===================================
-credit grant                                            STP at the ``pipe_tx`` pins          10 lclk cycles
-``ack_request`` or ``nak_request``                      SDP at the ``pipe_tx`` pins          7 lclk cycles
-``fc_request``                                          SDP at the ``pipe_tx`` pins          6 lclk cycles
-last symbol of a TLP at the ``pipe_rx`` pins            ``ack_request``                      10 lclk cycles plus the Ack coalescing timer
-last symbol of a minimum read at the ``pipe_rx`` pins   its start on ``fab_rx_*``            about 21.3 ns
-Nak decision                                            first replayed beat                  10 lclk cycles
-last symbol of an Ack or UpdateFC at the pins           credit gate decides with it          6 lclk cycles
-last symbol of an UpdateFC that releases a waiting TLP  STP of that TLP at the pins          at most 16 lclk cycles
-======================================================  ===================================  ===================================
+======================================================  =====================================================  ============================================
+From                                                    To                                                     Latency
+======================================================  =====================================================  ============================================
+credit grant                                            STP at the ``pipe_tx`` pins                            10 lclk cycles
+``ack_request`` or ``nak_request``                      SDP at the ``pipe_tx`` pins                            7 lclk cycles
+``fc_request``                                          SDP at the ``pipe_tx`` pins                            6 lclk cycles
+last symbol of a TLP at the ``pipe_rx`` pins            ``ack_request``                                        11 lclk cycles plus the Ack coalescing timer
+last symbol of a minimum read at the ``pipe_rx`` pins   its start on ``fab_rx_*``                              about 21.3 ns
+last symbol of a Nak at the ``pipe_rx`` pins            STP of the first replayed TLP at the ``pipe_tx`` pins  17 lclk cycles
+last symbol of an Ack or UpdateFC at the pins           credit gate decides with it                            6 lclk cycles
+last symbol of an UpdateFC that releases a waiting TLP  STP of that TLP at the pins                            at most 16 lclk cycles
+======================================================  =====================================================  ============================================
 
 Requests that meet
 ------------------
@@ -462,9 +476,11 @@ non-posted TLP can hold back posted TLPs until its ready returns.
 ``fab_tx_np_ready`` is high only when the block has reserved room in its
 non-posted park (4 TLPs of up to 12 dwords) for one more non-posted TLP,
 counting those already in the transmit queue (see Transmit stream format for
-the rule). A non-posted TLP that lacks credit at the head of the queue moves
+the rule). A non-posted TLP that the gate does not grant at the head of the
+queue, for want of credit or replay space or because a replay runs, moves
 into the park, and posted TLPs and completions pass it. So a non-posted
-request without credit never blocks completions or posted requests. If the fabric starts a non-posted TLP in a
+request without credit never blocks completions or posted requests. If the
+fabric starts a non-posted TLP in a
 beat while ``fab_tx_np_ready`` is low, the outcome is undefined. The fabric
 can hold a non-posted TLP back and offer other TLPs meanwhile, and the block
 keeps the order in which it takes them, except that parked TLPs are passed.

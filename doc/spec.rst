@@ -88,7 +88,10 @@ The capture sequence in one controller is:
    closes it and selects the tclk gate again.
 4. When scan_en rises, the tclk gate opens and shifting resumes.
 
-A rise of scan_en during the wait cancels the capture. The switch between
+A rise of scan_en before the 7th raw clock edge after its fall cancels the
+capture. A later rise, until the pulses have ended, must not happen, because
+the controller has committed to the pulses behind its synchronizer and would
+open the tclk gate under them. The switch between
 tclk and the pulse gate takes place only while both gates are closed, so
 neither mode change produces a runt pulse. Every register of the controller
 runs on the raw fast clock and stays off the scan chains, because the
@@ -135,8 +138,7 @@ Each exception below is written into the constraint files with its reason.
   controllers stand beside their clock pins, so the scan_en tree gets 1.5 ns
   to reach them from the west end. The pulse-count inputs are bounded at
   5.3 ns for the same reasons.
-* test_mode and the pulse-count inputs are static in each mode and are set
-  by case analysis.
+* test_mode is static in each mode and is set by case analysis.
 * lrst_n and frst_n are asynchronous at the pins and enter only the
   synchronizers of ``dll_reset``. They carry the test ports' 4 ns budget, and
   their way into the synchronizers is bounded at 4.8 ns with its hold left
@@ -254,7 +256,8 @@ ceil(payload dwords / 4) data credits of its class, and
 replay buffer hold more than 16,384 bytes or 256 TLPs.
 
 A posted TLP or completion that lacks credit holds the TLPs behind it. A
-non-posted TLP that lacks credit moves from the head of the queue into the
+non-posted TLP that the gate does not grant, for want of credit or replay
+space or because a replay runs, moves from the head of the queue into the
 non-posted park, which holds 4 TLPs of up to 12 dwords each, packed. The
 largest legal non-posted TLP is a 4-dword header with 8 dwords of AtomicOp
 data, so 12 dwords is enough. Posted TLPs and completions then pass it, as
@@ -485,7 +488,9 @@ UpdateFC waits at a time, and they are not rate-limited. ``dll_config``
 reports each configuration message when it takes the message, and its credits
 (one posted header, and one posted data credit if it carried data) are
 returned then.
-Configuration messages do not count in the ordering stamp.
+Configuration messages do not count in the ordering stamp. The egress reads
+up to 4 headers and 8 data units of each class ahead of their starts on
+``fab_rx``, whatever the readies, and their credits are returned then.
 
 The receive side returns a freed header credit of a class only while that class
 then holds at most 32 header credits, the number of staging entries, beyond the
@@ -567,13 +572,16 @@ can deliver.
 * Granted TLPs still in the framer are flushed, and they are lost with the
   TLPs in the replay buffer.
 * The receive queues keep delivering committed TLPs to the fabric.
-* A received TLP that is not yet committed is dropped.
+* A received TLP that is not yet committed is dropped. It counts once at
+  0x08 or at 0x04, or not at all, and which of these is free.
 * The link stays in DL_Inactive until every receive queue and the staging
   pool are empty and no TLP is open in the deframer, so that InitFC
   advertises only free space. The configuration message buffer is not part
   of this condition.
 
-If the fabric holds a class ready low, the link waits for it.
+If the fabric holds a class ready low, the link waits for the receive
+queues. TLPs that the egress has read may still wait for their ready, so the
+link can come back before the fabric has taken them.
 
 Resets
 ------
