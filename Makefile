@@ -77,6 +77,57 @@ signoff: views
 	$(MAKE) checks || status=1; \
 	exit $$status
 
+# Rate bench, outside sign-off and CI: one run per figure at each MAX_STARTS.
+# A run gives "<run name>:<traffic>:<cycles from an UpdateFC's END on pipe_tx to the partner's first use of it>:<target>",
+# with the target in dwords per lclk cycle and given to one decimal.
+RATES_BUILD ?= build/rates
+RATES_THREADS ?= 2
+RATES_STARTS ?= 2 3
+RATES_RUNS ?= tx_reads:reads:16:8.0 rx_two_classes:two_classes:16:8.0 rx_three_classes:three_classes:16:8.0 \
+  rx_two_classes_fast:two_classes:10:8.0 rx_posted_writes:posted_writes:16:7.4
+RATES_BENCH := $(wildcard tb/macros/*.v) tests/bench/sokolov_dll_rates_tb.sv
+RATES_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+.PHONY: rates
+
+$(RATES_BUILD)/starts%/rates: $(RTL_FILES) $(RATES_BENCH)
+	@mkdir -p $(@D)
+	@echo "rates: building the bench at MAX_STARTS $*"
+	@verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-UNOPTFLAT --top-module sokolov_dll_rates_tb -GMAX_STARTS=$* \
+	  --Mdir $(@D) -j $(RATES_THREADS) -o rates $(RTL_FILES) $(addprefix -v ,$(RATES_CELLS)) $(RATES_BENCH) \
+	  > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+# A MISS is printed but does not fail the target, because each miss is listed
+# with its figure in the pending list. The target fails only when a run
+# crashes, hangs, reports a bench error or ends without a figure and a
+# verdict that agree.
+rates: $(foreach starts,$(RATES_STARTS),$(RATES_BUILD)/starts$(starts)/rates)
+	@mkdir -p $(RATES_BUILD)/logs
+	@failed=0; \
+	for starts in $(RATES_STARTS); do \
+	  for run in $(RATES_RUNS); do \
+	    set -- $$(echo $$run | tr ':' ' '); \
+	    figure=$$1_starts$$starts; \
+	    log=$(RATES_BUILD)/logs/$$figure.log; \
+	    echo "rates: running $$figure"; \
+	    timeout 300 $(RATES_BUILD)/starts$$starts/rates +figure=$$figure +traffic=$$2 +fc_delay=$$3 +target=$$4 > $$log 2>&1; \
+	    status=$$?; \
+	    grep -e '^FIGURE ' -e '^RATES ' $$log | sed 's/^/  /'; \
+	    value=$$(sed -n "s/^FIGURE $${figure}_dwords_per_cycle \([0-9][0-9.]*\)$$/\1/p" $$log); \
+	    last=$$(grep -m1 '^RATES ERROR' $$log || grep -v -e '^- ' -e '^$$' $$log | tail -1); \
+	    verdict=$$(awk -v value="$$value" -v target=$$4 'BEGIN { print (value + 0 >= target - 0.05) ? "PASS" : "MISS" }'); \
+	    if [ $$status -eq 0 ] && [ -n "$$value" ] \
+	       && [ "$$last" = "RATES $$verdict $${figure}_dwords_per_cycle target $$4 measured $$value" ]; then \
+	      echo "rates: $$figure $$verdict, target $$4, measured $$value dwords per cycle"; \
+	    else \
+	      echo "rates: $$figure FAILED (exit $$status): $$last"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
 clean:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_DIR)
 
