@@ -222,3 +222,57 @@ follows every output of a gate or mux that a clock enters, and stops at
 registers and macros. Arrivals carry the SDC's late derate of 5%, so skew
 and insertion delay read 5% above the nominal tree. Skew is the spread of
 late arrivals, not late against early.
+
+Rate bench
+----------
+
+The rate targets are measured at the block's ports by a bench of their own,
+``tests/bench/sokolov_dll_rates_tb.sv``, which is not one of the sign-off
+command's bench runs. It holds its own link partner and fabric, and checks
+every TLP for content, order within its class and LCRC on the far side.
+Build and run it with::
+
+    make rates
+
+The target builds the bench at each ``MAX_STARTS`` of ``RATES_STARTS`` (2
+and 3) and runs each entry of ``RATES_RUNS`` once. Each run brings the link
+up, sends its traffic for 500 lclk cycles of warm-up and counts 1,000 more.
+It prints ``FIGURE`` lines and ends with ``RATES PASS`` or ``RATES MISS``,
+the figure, its target and the measured value. A figure meets its target
+when it reaches it at the target's one decimal. A miss does not fail the
+target, because misses are listed in the pending list. A crash, a hang, a
+bench error or a log without an agreeing figure and verdict fails it. Logs
+go to ``build/rates/logs``.
+
+====================  ==========================================================  ===========  ======
+Run                   Traffic                                                     Delay        Target
+====================  ==========================================================  ===========  ======
+tx_reads              minimum reads on ``fab_tx``, one in every beat in which     --           8.0
+                      ``fab_tx_np_ready`` is high
+rx_two_classes        minimum reads and completions without data, alternating     16           8.0
+rx_three_classes      1-dword posted writes, minimum reads and completions        16           8.0
+rx_two_classes_fast   as rx_two_classes                                           10           8.0
+rx_posted_writes      posted writes of 4 payload dwords (3-dword header)          16           7.4
+====================  ==========================================================  ===========  ======
+
+Transmit is counted in framed TLP dwords (STP to END) at the ``pipe_tx``
+pins. The tx_reads run also prints the reads per cycle and the share of fclk
+cycles in which ``fab_tx_np_ready`` is high. The partner advertises infinite
+credit and sends an Ack in the block after each TLP it receives. Receive is
+counted in framed TLP dwords at the ``pipe_rx`` pins, with ``fab_rx_ready``
+always high and no PHY delay. The rx_posted_writes target is the
+specification's figure, and the requirement is 8.0.
+
+On receive, the partner is built like this block. It packs at most
+``MAX_STARTS`` packet starts into a block, keeps at most 256 TLPs for replay
+and replays on a Nak. A non-posted TLP without credit waits in a park of 4
+while later TLPs pass it, and a posted TLP or completion without credit holds
+everything behind it. The delay is the number of lclk cycles from the cycle
+in which an UpdateFC's END is on the ``pipe_tx`` pins to the first cycle in
+which a TLP that needs its credits can start on the ``pipe_rx`` pins. Both
+are counted as the cycle before the edge that registers the value, so a
+partner like this block, with 6 cycles from the END to its gate and 10 from
+its grant to its STP, has a delay of 16. You can set other runs on the
+command line, for example::
+
+    make rates RATES_STARTS=2 RATES_RUNS=rx_two_classes:two_classes:15:8.0
