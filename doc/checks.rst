@@ -258,7 +258,7 @@ rx_posted_writes      posted writes of 4 payload dwords (3-dword header)        
 Transmit is counted in framed TLP dwords (STP to END) at the ``pipe_tx``
 pins. The tx_reads run also prints the reads per cycle and the share of fclk
 cycles in which ``fab_tx_np_ready`` is high. The partner advertises infinite
-credit and sends an Ack in the block after each TLP it receives. Receive is
+credit and acknowledges every TLP in the cycle in which its END arrives. Receive is
 counted in framed TLP dwords at the ``pipe_rx`` pins, with ``fab_rx_ready``
 always high and no PHY delay. The rx_posted_writes target is the
 specification's figure, and the requirement is 8.0.

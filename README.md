@@ -165,7 +165,8 @@ Other targets: `make place`, `make final` (the routed block), `make views`
 three modes), `make final-timing`, `make hold-buffers`, `make unit-tests`,
 `make checks` and `make checks-selftest`
 (see Project checks in the documentation), `make timing`, `make units MAX_STARTS=N` (cell count
-per unit), `make occ-sim`, `make xprop-sim`, `make model` (outside CI),
+per unit), `make occ-sim`, `make xprop-sim`, `make rates` (the rate bench at the ports,
+outside CI and sign-off), `make model` (outside CI),
 `make picture`, `make clock-budget` (the clock line's delay per 100 um and the
 latest clock path level by level, `make clock-line` and `make clock-levels`
 alone).
