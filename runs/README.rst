@@ -40,6 +40,7 @@ designed clocks, first     GDS                  +17.0         0                +
 designed, escaped names    GDS, slack sign-off  --            --               --         0         0 / --   --
 designed clocks (924e9ac)  GDS, sign-off parts  +48.9         0                +3.7       0         0 / 0    28,873
 release 1.1 (7c69acf)      whole sign-off       +48.9         0                +3.7       0         0 / 0    28,873
+rates (9469f1a)            rate bench           --            --               --         --        --       --
 =========================  ===================  ============  ===============  =========  ========  =======  ==========
 
 The records below say what each run decided. ``signoff.csv`` holds the
@@ -68,3 +69,4 @@ generates it, and the record check of every later whole run compares with it.
    clock_budget
    clock_designed
    release_1_1
+   rates
