@@ -370,7 +370,7 @@ module dll_credit
     end
   end
 
-  // InitFC1, InitFC2, then UpdateFC on change
+  // InitFC1, InitFC2, then UpdateFC on change or when a class is due
   typedef enum logic [1:0] {
     FC_IDLE,
     FC_SEND_INIT1,
@@ -381,6 +381,53 @@ module dll_credit
   fc_state_t fc_state;
   logic [1:0] next_class;
   logic next_found;
+
+  // age each class in periods of 2048 cycles
+  logic [10:0] period_count;
+  logic period_end;
+  logic [4:0] class_age [3];
+  logic [3:0] refresh_due;
+  logic [3:0] refresh_late;
+  logic [3:0] wanted;
+
+  assign period_end = &period_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || inactive || fc_state != FC_RUN) begin
+      period_count <= '0;
+    end else begin
+      period_count <= period_count + 11'd1;
+    end
+  end
+
+  // A class is due 16 periods after its last UpdateFC (30,720 to 32,768
+  // cycles) and waits behind changed classes. At 20 periods it is late and
+  // takes its turn with them, so that steady frees of other classes never
+  // hold it past 45,000 cycles.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 3; index++) begin
+      if (rst || inactive || fc_state != FC_RUN) begin
+        class_age[index] <= '0;
+      end else if (fc_request && fc_taken && fc_class == 2'(index)) begin
+        class_age[index] <= '0;
+      end else if (period_end && !refresh_late[index]) begin
+        class_age[index] <= class_age[index] + 5'd1;
+      end
+    end
+  end
+
+  // mark due and late classes
+  always_comb begin
+    refresh_due[3] = 1'b0;
+    refresh_late[3] = 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      refresh_due[index] = class_age[index][4];
+      refresh_late[index] = class_age[index][4] && class_age[index][2];
+    end
+  end
+
+  // serve changed and late classes first
+  assign wanted = |(changed | refresh_late) ? changed | refresh_late : refresh_due;
 
   // round robin from the class after the last one sent
   function automatic logic [1:0] following(input logic [1:0] value);
@@ -395,13 +442,13 @@ module dll_credit
 
   always_comb begin
     next_found = 1'b1;
-    if (changed[class_after]) begin
+    if (wanted[class_after]) begin
       next_class = class_after;
-    end else if (changed[class_later]) begin
+    end else if (wanted[class_later]) begin
       next_class = class_later;
     end else begin
       next_class = fc_class;
-      next_found = changed[fc_class];
+      next_found = wanted[fc_class];
     end
   end
 

@@ -441,6 +441,44 @@ module control_tb;
     check(granted == 58, $sformatf("replay space limit: %0d grants of 280 bytes, expected 58", granted));
     $display("replay space limit: %0d grants of 280 bytes", granted);
 
+    // periodic UpdateFC: with nothing freed, every class again after 30,000 to 45,000 cycles
+    begin
+      longint now;
+      longint last_cycle [3];
+      int updates [3];
+      int interval;
+      now = 0;
+      for (int index = 0; index < 3; index++) begin
+        last_cycle[index] = 0;
+        updates[index] = 0;
+      end
+      $display("periodic UpdateFC: waiting for two of each class with nothing freed");
+      while ((updates[0] < 2 || updates[1] < 2 || updates[2] < 2) && now - last_cycle[0] <= 45000
+             && now - last_cycle[1] <= 45000 && now - last_cycle[2] <= 45000) begin
+        @(negedge clk);
+        now++;
+        if (fc_request && !fc_taken && fc_type == FC_UPDATE) begin
+          check(fc_hdr == 8'd64 && fc_data == (fc_class == CLASS_P ? 12'd96 : fc_class == CLASS_NP ? 12'd32 : 12'd128),
+                $sformatf("periodic UpdateFC of class %0d carries hdr %0d data %0d", fc_class, fc_hdr, fc_data));
+          if (updates[fc_class] == 0) begin
+            check(now <= 45000, $sformatf("first periodic UpdateFC of class %0d after %0d cycles", fc_class, now));
+          end else begin
+            interval = int'(now - last_cycle[fc_class]);
+            check(interval >= 30000 && interval <= 45000,
+                  $sformatf("periodic UpdateFCs of class %0d %0d cycles apart", fc_class, interval));
+            $display("periodic UpdateFC: class %0d again after %0d cycles", fc_class, interval);
+          end
+          updates[fc_class]++;
+          last_cycle[fc_class] = now;
+        end
+      end
+      check(updates[0] >= 2 && updates[1] >= 2 && updates[2] >= 2,
+            $sformatf("periodic UpdateFCs in %0d cycles: %0d posted, %0d non-posted, %0d completion", now,
+                      updates[0], updates[1], updates[2]));
+      $display("periodic UpdateFC: %0d posted, %0d non-posted, %0d completion in %0d cycles", updates[0],
+               updates[1], updates[2], now);
+    end
+
     if (errors == 0) begin
       $display("PASS control_tb");
     end else begin
