@@ -185,6 +185,7 @@ module dll_replay
   logic [11:0] outstanding;
   logic in_range;
   logic advance;
+  logic nak_next;
   logic nak;
   logic [11:0] event_seq;
   logic [11:0] entry_end;
@@ -194,6 +195,7 @@ module dll_replay
   assign distance = ack_seq - acked_pending;
   assign outstanding = tail_delayed - acked_pending;
   assign in_range = distance <= outstanding;
+  assign nak_next = ack_valid && ack_is_nak && in_range;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -201,7 +203,7 @@ module dll_replay
       nak <= 1'b0;
     end else begin
       advance <= ack_valid && distance != 12'd0 && in_range;
-      nak <= ack_valid && ack_is_nak && in_range;
+      nak <= nak_next;
     end
   end
 
@@ -242,6 +244,7 @@ module dll_replay
   logic rewind;
   logic pending;
   logic replay_start;
+  logic rewind_ahead;
 
   assign timer_expired = state == REPLAY_IDLE && acked_seq != sent_seq && timer >= cfg_replay_timer;
   assign rewind = nak || (timer_expired && !advance);
@@ -271,7 +274,9 @@ module dll_replay
     endcase
 
     // Wait until every granted TLP has left the framer, because the replay sends them too.
-    if (state_next == REPLAY_DRAIN && !sending && sent_seq == granted_seq) begin
+    // granted_seq shows a grant only in the next cycle, so read only in a cycle
+    // in which replay_active has held the gate.
+    if (state_next == REPLAY_DRAIN && replay_active && !sending && sent_seq == granted_seq) begin
       if (acked_after == sent_seq) begin
         state_next = REPLAY_IDLE;
       end else begin
@@ -283,6 +288,11 @@ module dll_replay
 
   assign read_start_seq = acked_after + 12'd1;
 
+  // Raise replay_active already in the cycle of a Nak's rewind, so that the
+  // gate grants nothing there and the read can start at once. A Nak that
+  // leaves nothing granted outstanding starts no replay and raises nothing.
+  assign rewind_ahead = nak_next && ack_seq != granted_seq;
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       state <= REPLAY_IDLE;
@@ -290,7 +300,7 @@ module dll_replay
       pending <= 1'b0;
     end else begin
       state <= state_next;
-      replay_active <= state_next != REPLAY_IDLE;
+      replay_active <= state_next != REPLAY_IDLE || rewind_ahead;
       if (replay_start) begin
         pending <= 1'b0;
       end else if (state == REPLAY_READ && nak) begin

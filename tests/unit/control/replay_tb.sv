@@ -304,6 +304,18 @@ module replay_tb;
   int first_rtx_cycle = -1;
   always @(posedge clk) if (rtx_valid && first_rtx_cycle < 0) first_rtx_cycle = cycle;
 
+  // The gate reads replay_active from its register and shows a grant in
+  // granted_seq a cycle later. Model it for one grant offered in a rewind cycle.
+  bit gate_offer = 0;
+  int gate_grants = 0;
+
+  always @(posedge clk) begin
+    if (gate_offer && dut.rewind && !replay_active) begin
+      granted_seq <= granted_seq + 12'd1;
+      gate_grants++;
+    end
+  end
+
   task automatic wait_replay_done(int start_limit = 20);
     int guard;
     guard = 0;
@@ -599,6 +611,66 @@ module replay_tb;
     for (int seq = next_seq; seq < next_seq + 20; seq++) base_words += image_words(tlp_dwords[seq]);
     expect_free(base_words, "Ack after Nak during a replay");
     next_seq += 20;
+
+    // a TLP offered in the cycle of a Nak's rewind is not granted there
+    $display("TLP offered to the gate in the cycle of a Nak's rewind");
+    send_range(next_seq, 2);
+    repeat (6) @(negedge clk);
+    gate_grants = 0;
+    gate_offer = 1;
+    nak_cycle = cycle;
+    first_rtx_cycle = -1;
+    send_ack(next_seq - 1, 1);
+    @(negedge clk);
+    gate_offer = 0;
+    if (gate_grants != 0) begin
+      repeat (3) @(negedge clk);
+      send_range(next_seq + 2, 1);
+    end
+    wait_replay_done();
+    $display("rewind grant: %0d granted in the rewind cycle, first replayed beat %0d cycles after the Nak lookup",
+             gate_grants, first_rtx_cycle - nak_cycle);
+    if (gate_grants != 0) begin
+      $error("the gate granted a TLP in the cycle of a Nak's rewind");
+      errors++;
+    end
+    expect_received(next_seq, 2 + gate_grants, "grant in the Nak's rewind cycle");
+    if (gate_grants == 0) begin
+      send_range(next_seq + 2, 1);
+      repeat (6) @(negedge clk);
+    end
+    send_ack(next_seq + 2, 0);
+    repeat (4) @(negedge clk);
+    for (int seq = next_seq; seq < next_seq + 3; seq++) base_words += image_words(tlp_dwords[seq]);
+    expect_free(base_words, "Ack after the rewind grant");
+    next_seq += 3;
+
+    // a TLP granted in the cycle of a timer expiry is replayed too
+    $display("TLP granted in the cycle of a replay timer expiry");
+    cfg_replay_timer <= 12'd40;
+    gate_grants = 0;
+    gate_offer = 1;
+    send_range(next_seq, 2);
+    for (int waited = 0; gate_grants == 0 && !replay_active && waited < 200; waited++) begin
+      @(negedge clk);
+    end
+    gate_offer = 0;
+    if (gate_grants != 0) begin
+      repeat (3) @(negedge clk);
+      send_range(next_seq + 2, 1);
+    end
+    wait_replay_done();
+    cfg_replay_timer <= 12'd1024;
+    if (gate_grants != 1) begin
+      $error("no grant in the cycle of the timer expiry");
+      errors++;
+    end
+    expect_received(next_seq, 3, "grant in the timer expiry cycle");
+    send_ack(next_seq + 2, 0);
+    repeat (4) @(negedge clk);
+    for (int seq = next_seq; seq < next_seq + 3; seq++) base_words += image_words(tlp_dwords[seq]);
+    expect_free(base_words, "Ack after the timer grant");
+    next_seq += 3;
 
     // longest TLPs: 4-dword header and 64-dword payload, back to back
     $display("Nak before eight TLPs with 64-dword payloads");
