@@ -261,7 +261,7 @@ module dll_replay
         end
       end
       REPLAY_READ: begin
-        if (!read_busy && pending && acked_after != granted_seq) begin
+        if (!read_busy && (pending || nak) && acked_after != granted_seq) begin
           replay_start = 1'b1;
           state_next = REPLAY_DRAIN;
         end else if (!read_busy) begin
@@ -301,7 +301,7 @@ module dll_replay
     end else begin
       state <= state_next;
       replay_active <= state_next != REPLAY_IDLE || rewind_ahead;
-      if (replay_start) begin
+      if (replay_start || state_next == REPLAY_IDLE) begin
         pending <= 1'b0;
       end else if (state == REPLAY_READ && nak) begin
         pending <= 1'b1;

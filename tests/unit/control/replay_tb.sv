@@ -672,6 +672,41 @@ module replay_tb;
     expect_free(base_words, "Ack after the timer grant");
     next_seq += 3;
 
+    // a second Nak at any point of a replay gives exactly one more replay
+    $display("second Nak swept over a replay of 1 to 4 minimum TLPs");
+    for (int count = 1; count <= 4; count++) begin
+      int missed;
+      missed = 0;
+      for (int offset = 2; offset <= 24; offset++) begin
+        int starts;
+        for (int seq = next_seq; seq < next_seq + count; seq++) make_tlp(seq, 3);
+        send_range(next_seq, count);
+        repeat (6) @(negedge clk);
+        starts = replay_starts;
+        send_ack(next_seq - 1, 1);
+        repeat (offset - 2) @(negedge clk);
+        send_ack(next_seq - 1, 1);
+        for (int waited = 0; replay_starts < starts + 2 && waited < 100; waited++) begin
+          @(negedge clk);
+        end
+        wait_replay_done();
+        if (replay_starts != starts + 2 || received.size() != 2 * count) begin
+          $error("%0d TLPs: second Nak %0d cycles after the first gave %0d replays and %0d TLPs, expected 2 and %0d",
+                 count, offset, replay_starts - starts, received.size(), 2 * count);
+          errors++;
+          missed++;
+        end
+        received.delete();
+        send_ack(next_seq + count - 1, 0);
+        repeat (4) @(negedge clk);
+        for (int seq = next_seq; seq < next_seq + count; seq++) base_words += image_words(tlp_dwords[seq]);
+        next_seq += count;
+      end
+      $display("%0d TLPs: second Nak 2 to 24 cycles after the first, %0d offsets without a second replay", count,
+               missed);
+    end
+    expect_free(base_words % 4096, "Ack after the Nak sweep");
+
     // longest TLPs: 4-dword header and 64-dword payload, back to back
     $display("Nak before eight TLPs with 64-dword payloads");
     for (int seq = next_seq; seq < next_seq + 8; seq++) make_tlp(seq, 68);
