@@ -50,9 +50,13 @@ module dll_rx_store #(
   import dll_pkg::CLASS_NP;
 
   // cut payloads into 4-dword units, three dwords of the previous block lead in
+  // A unit is cut only if it starts before the payload end that Length gives, so neither a digest
+  // nor the blocks after a lost END reach the data queue.
   logic [2:0][31:0] tail;
   logic [SLOTS-1:0][2:0] cut_valid;
   logic [SLOTS-1:0][2:0][127:0] cut_data;
+  logic [SLOTS-1:0][9:0] slot_length;
+  logic [8:0] open_left;
 
   always_ff @(posedge clk) begin
     tail <= tlp_data[7:5];
@@ -64,14 +68,19 @@ module dll_rx_store #(
     for (int s = 0; s < SLOTS; s++) begin
       logic signed [5:0] start;
       logic signed [5:0] phase;
+      logic [1:0] ahead;
       start = $signed(tlp_payload_start[s]);
       phase = (start[1:0] == 2'd0) ? 6'sd4 : $signed({4'd0, start[1:0]});
+      slot_length[s] = tlp_hdr[s][6] ? {tlp_hdr[s][17:16], tlp_hdr[s][31:24]} : 10'd0;
+      ahead = '0;
       for (int c = 0; c < 3; c++) begin
         logic signed [5:0] first_dword;
         logic signed [5:0] last_dword;
         logic signed [5:0] low;
         logic signed [5:0] high;
+        logic signed [5:0] offset_dwords;
         logic [1:0] offset;
+        logic in_payload;
         first_dword = phase - 6'sd4 + 6'(4 * c);
         last_dword = first_dword + 6'sd3;
         low = $signed({3'd0, tlp_low[s]});
@@ -79,13 +88,42 @@ module dll_rx_store #(
         if (tlp_last[s] && high < last_dword) begin
           last_dword = high;
         end
+        // bound the unit by Length, or by the units left to the open TLP
+        offset_dwords = first_dword - start;
+        if (tlp_first[s]) begin
+          in_payload = {4'd0, offset_dwords} < slot_length[s];
+        end else begin
+          in_payload = 9'(ahead) < open_left;
+        end
         cut_valid[s][c] = tlp_valid[s] && first_dword >= start && last_dword >= low
-                          && last_dword <= high && first_dword <= last_dword;
+                          && last_dword <= high && first_dword <= last_dword && in_payload;
+        if (first_dword >= start) ahead = ahead + 2'd1;
         // unit c starts 4c to 4c+3 dwords into the extended word, so each dword is a 4-way select
         offset = (start[1:0] == 2'd0) ? 2'd3 : start[1:0] - 2'd1;
         for (int m = 0; m < 4; m++) begin
           cut_data[s][c][32*m +: 32] = extended[4 * c + m + int'(offset)];
         end
+      end
+    end
+  end
+
+  // count the units that each TLP may still store
+  logic [SLOTS-1:0][8:0] slot_need;
+  logic [SLOTS-1:0][1:0] cut_units;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_need[s] = 9'((11'(slot_length[s]) + 11'd3) >> 2);
+      cut_units[s] = 2'(cut_valid[s][0]) + 2'(cut_valid[s][1]) + 2'(cut_valid[s][2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_left <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (tlp_valid[s] && !tlp_last[s]) open_left <= (tlp_first[s] ? slot_need[s] : open_left) - 9'(cut_units[s]);
       end
     end
   end
