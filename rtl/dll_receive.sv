@@ -65,6 +65,8 @@ module dll_receive #(
   logic tlp_abort;
   logic tlp_framing;
   logic [SLOTS-1:0] tlp_accept;
+  logic [SLOTS-1:0] tlp_fits;
+  logic [SLOTS-1:0] tlp_check_ok;
 
   logic [1:0] staging_release;
   logic staging_empty;
@@ -76,6 +78,7 @@ module dll_receive #(
   logic [UNITS-1:0][6:0] unit_address;
   logic [UNITS-1:0][127:0] unit_data;
   logic [2:0][7:0] commit_units;
+  logic [2:0][1:0][6:0] data_read_seen;
 
   logic [2:0] hdr_write;
   logic [2:0][127:0] hdr_write_data;
@@ -140,6 +143,9 @@ module dll_receive #(
     .err_framing       (err_framing)
   );
 
+  // a TLP whose payload would not fit in its data region is judged like a bad LCRC
+  assign tlp_check_ok = tlp_lcrc_ok & tlp_fits;
+
   dll_rx_seq #(
     .MAX_STARTS      (MAX_STARTS),
     .STAGING_ENTRIES (STAGING_ENTRIES)
@@ -151,7 +157,7 @@ module dll_receive #(
     .tlp_valid       (tlp_valid),
     .tlp_last        (tlp_last),
     .tlp_seq         (tlp_seq),
-    .tlp_lcrc_ok     (tlp_lcrc_ok),
+    .tlp_lcrc_ok     (tlp_check_ok),
     .tlp_cfg         (tlp_cfg),
     .tlp_framing     (tlp_framing),
     .staging_release (staging_release),
@@ -185,6 +191,7 @@ module dll_receive #(
     .tlp_data          (tlp_data),
     .tlp_abort         (tlp_abort),
     .tlp_accept        (tlp_accept),
+    .tlp_fits          (tlp_fits),
     .staging_release   (staging_release),
     .cfg_release       (cfg_release),
     .unit_valid        (unit_valid),
@@ -198,6 +205,7 @@ module dll_receive #(
     .hdr_write_stamp   (hdr_write_stamp),
     .hdr_count         (hdr_count),
     .queues_empty      (queues_empty),
+    .data_read_seen    (data_read_seen),
     .cfg_msg_valid     (cfg_msg_valid),
     .cfg_msg_ready     (cfg_msg_ready),
     .cfg_msg_hdr       (cfg_msg_hdr),
@@ -227,6 +235,7 @@ module dll_receive #(
     .staging_empty    (staging_empty),
     .rx_hdr_freed     (rx_hdr_freed),
     .rx_data_freed    (rx_data_freed),
+    .data_read_seen   (data_read_seen),
     .hdr_available    (hdr_available),
     .hdr_read         (hdr_read),
     .hdr_read_valid   (hdr_read_valid),

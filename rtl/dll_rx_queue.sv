@@ -25,6 +25,7 @@ module dll_rx_queue #(
   input  logic                    staging_empty,
   output logic [23:0]             rx_hdr_freed,
   output logic [35:0]             rx_data_freed,
+  output logic [2:0][1:0][6:0]    data_read_seen,
 
   output logic [2:0]              hdr_available,
   input  logic [2:0]              hdr_read,
@@ -461,7 +462,6 @@ module dll_rx_queue #(
   end
 
   // freed headers and data credits as seen through the read pointers
-  logic [2:0][1:0][6:0] data_read_seen;
   logic [2:0][1:0][6:0] data_read_seen_last;
   logic [2:0][7:0] hdr_freed;
   logic [2:0][11:0] data_freed;

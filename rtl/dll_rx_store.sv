@@ -21,6 +21,7 @@ module dll_rx_store #(
   input  logic [7:0][31:0]        tlp_data,
   input  logic                    tlp_abort,
   input  logic [SLOTS-1:0]        tlp_accept,
+  output logic [SLOTS-1:0]        tlp_fits,
 
   output logic [1:0]              staging_release,
   output logic                    cfg_release,
@@ -37,6 +38,7 @@ module dll_rx_store #(
   output logic [2:0][8:0]         hdr_write_stamp,
   input  logic [2:0][6:0]         hdr_count,
   input  logic                    queues_empty,
+  input  logic [2:0][1:0][6:0]    data_read_seen,
 
   output logic                    cfg_msg_valid,
   input  logic                    cfg_msg_ready,
@@ -137,10 +139,13 @@ module dll_rx_store #(
   logic [SLOTS-1:0][127:0] held_hdr;
   logic [SLOTS-1:0][2:0] held_unit_valid;
   logic [SLOTS-1:0][2:0][127:0] held_unit_data;
+  logic [SLOTS-1:0] held_fits;
+  logic [SLOTS-1:0] slot_fits;
   logic held_abort;
 
   always_ff @(posedge clk) begin
     held_first <= tlp_first;
+    held_fits <= slot_fits;
     held_last <= tlp_last;
     held_class <= tlp_class;
     held_cfg <= tlp_cfg;
@@ -175,7 +180,7 @@ module dll_rx_store #(
       ends_dropped[s] = held_valid[s] & held_last[s] & ~tlp_accept[s];
       stays_open[s] = held_valid[s] & ~held_last[s];
       for (int c = 0; c < 3; c++) begin
-        keep_unit[s][c] = held_unit_valid[s][c] & held_valid[s] & ~held_cfg[s] & ~ends_dropped[s];
+        keep_unit[s][c] = held_unit_valid[s][c] & held_valid[s] & ~held_cfg[s] & held_fits[s] & ~ends_dropped[s];
       end
     end
     rollback = open_active & (held_abort | |(held_valid & ~held_first & ends_dropped));
@@ -228,7 +233,7 @@ module dll_rx_store #(
 
   always_comb begin
     for (int t = 0; t < SLOTS; t++) begin
-      slot_kept[t] = held_valid[t] & ~held_cfg[t] & ~ends_dropped[t];
+      slot_kept[t] = held_valid[t] & ~held_cfg[t] & held_fits[t] & ~ends_dropped[t];
       slot_units[t] = 2'(held_unit_valid[t][0]) + 2'(held_unit_valid[t][1]) + 2'(held_unit_valid[t][2]);
     end
     for (int l = 0; l < UNITS; l++) begin
@@ -296,6 +301,111 @@ module dll_rx_store #(
     end else begin
       spec_units <= spec_next;
       commit_units <= commit_next;
+    end
+  end
+
+  // find the first unit of each region that may not be written
+  // That is the oldest unread unit plus the region size. The two half pointers are synchronized
+  // apart and can be seen a step out of order, so the older of their two positions is taken.
+  localparam logic [2:0][7:0] REGION_UNITS = {8'd128, 8'd32, 8'd96};
+
+  function automatic logic [6:0] half_ahead(input logic [1:0] region, input logic [6:0] later,
+                                            input logic [6:0] earlier);
+    logic [6:0] difference;
+    difference = later - earlier;
+    case (region)
+      CLASS_P: return (later >= earlier) ? difference : difference + 7'd96;
+      CLASS_NP: return {2'd0, difference[4:0]};
+      default: return difference;
+    endcase
+  endfunction
+
+  logic [2:0][7:0] write_limit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_limit <= REGION_UNITS;
+    end else begin
+      for (int r = 0; r < 3; r++) begin
+        logic [6:0] ahead;
+        logic [7:0] oldest;
+        ahead = half_ahead(2'(r), data_read_seen[r][0], data_read_seen[r][1]);
+        if (ahead == 7'd0) begin
+          oldest = {data_read_seen[r][1], 1'b0};
+        end else if ({ahead, 1'b0} < REGION_UNITS[r]) begin
+          oldest = {data_read_seen[r][1], 1'b1};
+        end else begin
+          oldest = {data_read_seen[r][0], 1'b0};
+        end
+        write_limit[r] <= region_wrap(2'(r), {1'b0, oldest} + {1'b0, REGION_UNITS[r]});
+      end
+    end
+  end
+
+  // count the free units of each region for the next cycle's pieces
+  // The units of the commit stage count whether kept or not, and a TLP in this stage reserves every
+  // unit that its Length still allows. The room is therefore never overstated, and an open TLP
+  // needs no room in the cycles after its first piece.
+  logic [2:0][7:0] region_room;
+  logic [2:0][7:0] room_next;
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      logic [10:0] taken;
+      logic [7:0] free;
+      taken = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (held_valid[s] && !held_cfg[s] && held_class[s] == 2'(r)) taken = taken + 11'(slot_units[s]);
+        if (tlp_valid[s] && !tlp_cfg[s] && tlp_class[s] == 2'(r)) begin
+          taken = taken + 11'(tlp_first[s] ? slot_need[s] : open_left);
+        end
+      end
+      free = region_wrap(2'(r), {1'b0, write_limit[r]} + {REGION_UNITS[r], 1'b0} - {1'b0, spec_units[r]});
+      room_next[r] = (taken >= 11'(free)) ? 8'd0 : free - taken[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      region_room <= REGION_UNITS;
+    end else begin
+      region_room <= room_next;
+    end
+  end
+
+  // decide at its first piece whether a TLP fits its region
+  // A TLP that ends in its first block goes to the sequence check in the same cycle, so its check
+  // is a short one on flops. Such a TLP holds at most 2 units (Length up to 8), and no earlier TLP
+  // of its block has payload. A longer TLP also counts the earlier starts of its block, and the
+  // verdict is held for its last piece.
+  logic [SLOTS-1:0] fits_now;
+  logic [SLOTS-1:0] fits_whole;
+  logic open_fits;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [10:0] earlier;
+      logic [7:0] room;
+      earlier = '0;
+      for (int t = 0; t < s; t++) begin
+        if (tlp_valid[t] && tlp_first[t] && !tlp_cfg[t] && tlp_class[t] == tlp_class[s]) earlier = earlier + 11'(slot_need[t]);
+      end
+      room = (tlp_class[s] == 2'd3) ? 8'd0 : region_room[tlp_class[s]];
+      fits_now[s] = tlp_cfg[s] || slot_length[s] == 10'd0 || (slot_length[s] <= 10'd4 && room != 8'd0)
+                    || (slot_length[s] <= 10'd8 && room >= 8'd2);
+      fits_whole[s] = tlp_cfg[s] || 11'(slot_need[s]) + earlier <= 11'(room);
+      slot_fits[s] = tlp_first[s] ? (tlp_last[s] ? fits_now[s] : fits_whole[s]) : open_fits;
+      tlp_fits[s] = !tlp_valid[s] || (tlp_first[s] ? fits_now[s] : open_fits);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_fits <= 1'b1;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (tlp_valid[s] && !tlp_last[s]) open_fits <= slot_fits[s];
+      end
     end
   end
 
