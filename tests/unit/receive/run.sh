@@ -53,6 +53,8 @@ for starts in 2 1 3; do
     done
   done
   run "$starts" overflow 1 np-stall
+  run "$starts" digest 1 random
+  run "$starts" runaway 1 posted-hold
   run "$starts" burst 1 np-stall
   run "$starts" mixed 2 random +reset_at=150
   run "$starts" mixed 3 random +link_down_at=120

@@ -99,7 +99,7 @@ class Link:
     def idle(self, dwords):
         self._symbols([(0, 0)] * (4 * dwords))
 
-    def tlp(self, seq, body, corrupt=False, edb=False, need=None):
+    def tlp(self, seq, body, corrupt=False, edb=False, need=None, lost_end=False):
         self._align_start()
         if need is not None:
             self.needs.append((len(self.blocks), need))
@@ -108,6 +108,9 @@ class Link:
             crc[0] ^= 0x01
         field = [(seq >> 8) & 0x0F, seq & 0xFF]
         symbols = [(STP, 1)] + [(b, 0) for b in field + list(body) + list(crc)] + [(EDB if edb else END, 1)]
+        # a bit error leaves the END as a data byte of zero
+        if lost_end:
+            symbols[-1] = (0, 0)
         self._symbols(symbols)
 
     def dllp(self, content):
@@ -145,7 +148,7 @@ def scenario(name, rng, max_starts, posted_units=None, flow_control=False):
 
     budget = {"units": posted_units, "headers": 64}
 
-    def send(kind, payload=0, **flags):
+    def send(kind, payload=0, digest=False, **flags):
         nonlocal seq
         # keep to the posted credits while the fabric holds posted back
         if budget["units"] is not None and tlp_class(kind) == 0 and kind != "cfg":
@@ -157,11 +160,17 @@ def scenario(name, rng, max_starts, posted_units=None, flow_control=False):
                 budget["headers"] -= 1
         tlp = make_tlp(kind, payload, seq & 0xFF, rng)
         tlp["seq"] = seq
+        body = bytes.fromhex(tlp["bytes"])
+        # set TD and send a digest dword after the payload, which the fabric never sees
+        if digest:
+            body = bytes([body[0], body[1], body[2] | 0x80]) + body[3:]
+            tlp["bytes"] = body.hex()
+            body += bytes(rng.randrange(256) for _ in range(4))
         units = (payload + 3) // 4 if tlp["bytes"][0] in "4567" else 0
         need = [0] * 6
         need[2 * tlp["class"]] = 1
         need[2 * tlp["class"] + 1] = units
-        link.tlp(seq, bytes.fromhex(tlp["bytes"]), need=need, **flags)
+        link.tlp(seq, body, need=need, **flags)
         if flow_control and seq % 3 == 2:
             link.boundary()
         return tlp
@@ -235,6 +244,34 @@ def scenario(name, rng, max_starts, posted_units=None, flow_control=False):
         link.idle(120)
         tlps.append(send("mwr", 1))
         seq += 1
+    elif name == "digest":
+        # equal lengths before and after each digest, then a random mix with digests on half
+        for kind, digest in [("mwr", False), ("mwr", True), ("mwr", False), ("cpld", True), ("cpld", False)]:
+            tlps.append(send(kind, 4, digest=digest))
+            seq += 1
+        for _ in range(120):
+            kind = rng.choice(["mrd", "cpl", "mwr", "cpld", "mwr4"])
+            payload = rng.choice([1, 3, 4, 5, 8, 12, 16, 33, 64]) if kind in ("mwr", "cpld", "mwr4") else 0
+            tlps.append(send(kind, payload, digest=rng.random() < 0.5))
+            seq += 1
+    elif name == "runaway":
+        # the posted region full, then a write whose END is lost runs on over idle blocks
+        for _ in range(6):
+            tlps.append(send("mwr", 64))
+            seq += 1
+        link.idle(40)
+        lost = make_tlp("mwr", 1, seq & 0xFF, rng)
+        link.tlp(seq, bytes.fromhex(lost["bytes"]), lost_end=True)
+        link.idle_to_block_end()
+        link.idle(8 * 13)
+        events["framing"] += 1
+        events["nak_expected"] += 1
+        events["errors"] = ["framing"]
+        link.idle(40)
+        lost["seq"] = seq
+        link.tlp(seq, bytes.fromhex(lost["bytes"]))
+        tlps.append(lost)
+        seq += 1
     elif name == "burst":
         for _ in range(64):
             tlps.append(send("mrd", 0))
@@ -253,7 +290,7 @@ def main():
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--max-starts", type=int, default=2)
-    parser.add_argument("--ready", default="high", choices=["high", "random", "posted-stall", "np-stall"])
+    parser.add_argument("--ready", default="high", choices=["high", "random", "posted-stall", "posted-hold", "np-stall"])
     args = parser.parse_args()
     rng = random.Random(args.seed)
     posted_units = None
@@ -289,6 +326,8 @@ def main():
                 ready = rng.randrange(8) if rng.random() < 0.3 else 7
             elif args.ready == "np-stall":
                 ready = 5 if cycle < 2 * len(link.blocks) else 7
+            elif args.ready == "posted-hold":
+                ready = 6 if cycle < 2 * len(link.blocks) else 7
             else:
                 ready = 6 if cycle < len(link.blocks) else 7
             handle.write(f"{ready:x}\n")
