@@ -454,8 +454,8 @@ limits below apply to the block as built.
 * A stream of non-posted TLPs alone runs at about one every 3 cycles (about
   1.7 dwords per cycle), and a non-posted start held back by its ready holds
   back posted traffic until the ready returns.
-* If the partner ignores its data credits, a receive data region can be
-  overwritten before the fabric reads it, and the data is lost.
+* If the partner ignores its data credits, the TLPs beyond them are Nak'd
+  as if their LCRC had failed. Committed data is never overwritten.
 * A DLLP whose SDP is in dword 7 is handled with the next block. If it and
   ``MAX_STARTS`` new DLLPs all end in that block, the last one is lost.
 * In the last mutant run the testbench caught 26 of 30 mutants, and 19 of 20

@@ -166,9 +166,12 @@ Receive stream format
   a zero dword 3), its class on ``fab_rx_class[2i+1:2i]`` (0 posted, 1
   non-posted, 2 completion), and its payload, if it has one, starts at dword
   0 of segment i on ``fab_rx_data``. The payload continues contiguously into
-  segment 1 and then the following beats from dword 0.
+  segment 1 and then the following beats from dword 0. It is exactly Length
+  dwords long. A TLP with TD set is delivered without its digest, and its
+  header keeps TD as sent. The block does not check the ECRC.
 * ``fab_rx_eop[i]`` means that a TLP ends in segment i, at dword
-  ``fab_rx_eop_dw[2i+1:2i]`` of the segment. For a TLP without payload,
+  ``fab_rx_eop_dw[2i+1:2i]`` of the segment. The dwords after it in the
+  segment are undefined. For a TLP without payload,
   ``fab_rx_eop[i]`` is set with ``fab_rx_sop[i]`` and its dword is 0.
 * At most one TLP of a class starts in a beat, so segment 1 starts only a
   class different from that of segment 0. Segment 0 is earlier than
@@ -220,7 +223,9 @@ Receive errors
 --------------
 
 A TLP is committed only when its LCRC and sequence number pass and it finds
-room. The table gives the outcome of every other case. Several errors of one
+room. No TLP, whatever its framing, writes into data units that hold a
+committed TLP not yet read, and a TLP writes at most the units that its
+Length gives. The table gives the outcome of every other case. Several errors of one
 kind in one block count once. A TLP counts in the block that holds the dword
 two before its END.
 
@@ -246,6 +251,10 @@ two before its END.
        partner exceeds its header credits
      - treated as a bad LCRC, Nak
      - 0x06
+   * - TLP whose payload finds no room in its data region, which happens only
+       if the partner exceeds its data credits or Length is damaged
+     - treated as a bad LCRC, Nak
+     - 0x04
    * - configuration message that arrives before the configuration unit has
        taken the one ahead of it
      - treated as a staging overflow, Nak
@@ -393,14 +402,16 @@ A replay is started by a Nak or by the replay timer, and runs as follows.
   wins and no replay starts. When it expires in the cycle of a Nak, one
   replay starts.
 * While the replay runs, ``replay_active`` (link status bit 2) is high and
-  no new TLP is granted. The replay waits until every granted TLP has left
-  the framer, and then resends every TLP from ACKD_SEQ + 1 to the last
+  no new TLP is granted. A Nak raises it already in the cycle in which it
+  rewinds, so nothing is granted there. A TLP granted in the cycle in which
+  the replay timer expires is sent in that replay. The replay waits until
+  every granted TLP has left the framer, and then resends every TLP from ACKD_SEQ + 1 to the last
   granted one, in order, at one beat per cycle. New TLPs follow it with the
   next sequence numbers, so the sequence numbers on the link have no gap.
 * An Ack received during a replay purges at once, and the replay skips each
   acknowledged TLP when it reaches its start.
-* A Nak received during a replay marks another replay, which starts when the
-  current one ends.
+* A Nak received during a replay, up to and including the last cycle of its
+  read, marks another replay, which starts when the current one ends.
 * The replay timer counts only while no replay runs and a sent TLP is
   unacknowledged, and it restarts on every Ack or Nak that makes progress.
 * REPLAY_NUM returns to 0 on progress and counts each replay start. The

@@ -484,7 +484,13 @@ allocated credits has changed, taking the classes in round robin. An UpdateFC
 carries the total of the cycle in which it is requested and keeps it until the
 DLLP builder takes it (``fc_taken``), and exactly that total is recorded as
 sent. A total that changes while it waits goes out in the next UpdateFC. One
-UpdateFC waits at a time, and they are not rate-limited. ``dll_config``
+UpdateFC waits at a time, and they are not rate-limited. A class also gets
+an UpdateFC with its current totals when none has been sent for it for 16
+periods of 2,048 lclk cycles (30,720 to 32,768 cycles), so that an UpdateFC
+lost on the link is made good within the 30 us (-0% / +50%) of the flow
+control rules. It waits while another class's total has changed, but after
+20 periods (40,960 cycles) it takes its turn in the round robin.
+``dll_config``
 reports each configuration message when it takes the message, and its credits
 (one posted header, and one posted data credit if it carried data) are
 returned then.
@@ -639,9 +645,8 @@ The block has these limits as built.
   built like this block the loop is about 39 cycles plus both PHYs, so such a
   stream falls to about 0.82 TLPs (about 4.1 dwords) per cycle. It is never
   Nak'd (see Staging pool).
-* If the partner ignores its data credits, a data region can be overwritten
-  before the egress reads it, and the data is lost. Headers are protected by
-  the staging overflow rule, data is not.
+* If the partner ignores its data credits, the TLPs beyond them are Nak'd
+  as if their LCRC had failed. Committed data is never overwritten.
 * A stream of non-posted TLPs alone runs at about one every 3 cycles (see
   Decode and credit gate).
 * A non-posted start held back by its ready can hold back posted traffic
