@@ -64,6 +64,7 @@ module dll_tx_packer #(
   logic [255:0]          fresh_buffer [FRESH_BEATS];
   logic [FIELD_BITS-1:0] fresh_fields [FRESH_BEATS];
   logic [1:0]            fresh_opens [FRESH_BEATS];
+  logic                  fresh_splits [FRESH_BEATS];
   logic [POINTER_BITS:0] fresh_head;
   logic [POINTER_BITS:0] fresh_tail;
   logic                  fresh_ready;
@@ -73,6 +74,7 @@ module dll_tx_packer #(
     logic [255:0]          entry_data;
     logic [FIELD_BITS-1:0] entry_fields;
     logic [1:0]            entry_opens;
+    logic                  entry_split;
 
     dll_clock_gate u_gate (
       .clk         (clk),
@@ -86,11 +88,13 @@ module dll_tx_packer #(
       entry_fields <= {fresh_seg_valid, fresh_seg_first, fresh_seg_last, fresh_seg_low,
                        fresh_seg_high, fresh_seg_seq, fresh_seg_lcrc};
       entry_opens <= {fresh_seg_valid[1] ? !fresh_seg_last[1] : !fresh_seg_last[0], !fresh_seg_last[0]};
+      entry_split <= fresh_seg_valid[1] ? !fresh_seg_last[1] : fresh_seg_first[0] && !fresh_seg_last[0];
     end
 
     assign fresh_buffer[entry] = entry_data;
     assign fresh_fields[entry] = entry_fields;
     assign fresh_opens[entry] = entry_opens;
+    assign fresh_splits[entry] = entry_split;
   end
 
   always_ff @(posedge clk) begin
@@ -124,6 +128,9 @@ module dll_tx_packer #(
   logic                  discard;
   logic                  take_replay;
   logic                  take_fresh;
+  logic                  head_pair;
+  logic [1:0]            head_yields;
+  logic                  defer;
   logic                  take_dllp;
   logic                  take;
   logic                  from_replay;
@@ -143,6 +150,15 @@ module dll_tx_packer #(
   // A link loss drops everything in flight, replayed beats included.
   assign discard = flush || ((replay_active || drop_open) && !fresh_open);
 
+  // A waiting DLLP goes right after the next TLP end, and the TLP start
+  // that would have left the beat open waits behind it. The head beat lets
+  // two DLLPs by, so that an Ack built behind a waiting UpdateFC follows it
+  // after the same TLP end, and no more, so that DLLPs in a row cannot hold
+  // a TLP back. The first piece of a shared beat goes out with the first
+  // DLLP. Replayed beats hold one piece each and are never split.
+  assign head_pair = fresh_fields[fresh_head[POINTER_BITS-1:0]][FIELD_BITS-1];
+  assign defer = dllp_valid && fresh_splits[fresh_head[POINTER_BITS-1:0]] && head_yields != 2'd2 && !replay_active;
+
   // A TLP is finished from the source that started it, and replay goes
   // first at every packet boundary.
   always_comb begin
@@ -155,7 +171,7 @@ module dll_tx_packer #(
       end else if (rtx_valid) begin
         take_replay = 1'b1;
       end else begin
-        take_fresh = !discard && fresh_ready;
+        take_fresh = !discard && fresh_ready && !(defer && (!head_pair || head_yields != 2'd0));
       end
     end
   end
@@ -170,8 +186,11 @@ module dll_tx_packer #(
     taken_fields = from_replay
       ? {rtx_seg_valid, rtx_seg_first, rtx_seg_last, rtx_seg_low, rtx_seg_high, rtx_seg_seq, rtx_seg_lcrc}
       : head_fields;
-    if (!from_replay && replay_active) begin
+    if (!from_replay && (replay_active || defer)) begin
       taken_fields[FIELD_BITS-1] = 1'b0;
+    end
+    if (!from_replay && head_yields != 2'd0 && head_pair) begin
+      taken_fields[FIELD_BITS-2] = 1'b0;
     end
   end
 
@@ -198,13 +217,13 @@ module dll_tx_packer #(
     if (take_replay) begin
       taken_open = rtx_seg_valid[1] ? !rtx_seg_last[1] : !rtx_seg_last[0];
     end else if (take_fresh) begin
-      taken_open = fresh_opens[fresh_head[POINTER_BITS-1:0]][replay_active ? 0 : 1];
+      taken_open = fresh_opens[fresh_head[POINTER_BITS-1:0]][replay_active || defer ? 0 : 1];
     end
   end
 
   assign take_dllp = select_ready && dllp_valid && !taken_open;
   assign take = take_replay || take_fresh || take_dllp;
-  assign fresh_pop = take_fresh || (discard && !fresh_open && fresh_ready);
+  assign fresh_pop = (take_fresh && !defer) || (discard && !fresh_open && fresh_ready);
   assign rtx_ready = flush || (select_ready && (open ? open_replay : 1'b1));
   assign dllp_taken = take_dllp;
 
@@ -215,6 +234,14 @@ module dll_tx_packer #(
     end else if (take_replay || take_fresh) begin
       open <= taken_open;
       open_replay <= take_replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || fresh_pop) begin
+      head_yields <= 2'd0;
+    end else if (take_dllp && defer && fresh_ready && !from_replay) begin
+      head_yields <= head_yields + 2'd1;
     end
   end
 

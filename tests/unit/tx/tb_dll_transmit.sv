@@ -6,6 +6,7 @@ module tb_dll_transmit;
   parameter int SEED = 1;
   parameter int MIXED_TLPS = 600;
   parameter int BURST_TLPS = 2400;
+  parameter int LONG_TLPS = 100;
 
   localparam int LCLK_PERIOD = 1000;
   localparam int FCLK_PERIOD = 833;
@@ -463,6 +464,8 @@ module tb_dll_transmit;
   longint     first_stp_time = -1;
   longint     first_sdp_time = -1;
   longint     request_time = -1;
+  longint     ack_end_time = -1;
+  longint     fc_end_time = -1;
 
   // TLPs sent in the first phase, kept for the replay phase
   typedef struct {
@@ -640,11 +643,13 @@ module tb_dll_transmit;
       end else begin
         repeat (match + 1) void'(expected_dllps.pop_front());
       end
+      ack_end_time = $time;
     end else if (expected_fc.size() == 0 || expected_fc[0] != content) begin
       $display("transmit: flow control DLLP %08x not expected", content);
       errors++;
     end else begin
       void'(expected_fc.pop_front());
+      fc_end_time = $time;
     end
     received_dllps++;
   endfunction
@@ -860,6 +865,66 @@ module tb_dll_transmit;
     repeat (1000) @(posedge lclk);
     rate = real'(framed_dwords - window_start_dwords) / real'(cycles - window_start_cycle);
     $display("FIGURE tx_dwords_per_cycle %0.3f", rate);
+    wait_drained(5000);
+
+    // Beyond its idle latency (7 cycles for an Ack, 6 for an UpdateFC), a
+    // DLLP may wait for the end of one TLP of 64 payload dwords and a
+    // 4-dword header (70 framed dwords, 9 blocks) and for one deferred start.
+    // An UpdateFC displaced by the Ack follows it one cycle later.
+    $display("transmit: Acks behind waiting flow control DLLPs, beside %0d back-to-back 256-byte writes", LONG_TLPS);
+    tlps = {};
+    for (int number = 0; number < LONG_TLPS; number++) begin
+      dword_queue_t tlp;
+      tlp = make_tlp(2, 64);
+      tlps.push_back(tlp);
+      expected[0].push_back(tlp);
+    end
+    add_beats(tlps, 1'b1);
+    repeat (100) @(posedge lclk);
+    begin
+      longint fc_time;
+      int ack_worst;
+      int fc_worst;
+      ack_worst = 0;
+      fc_worst = 0;
+      for (int number = 0; number < 16; number++) begin
+        int ack_wait;
+        int fc_wait;
+        repeat ($urandom_range(5, 25)) @(posedge lclk);
+        ack_end_time = -1;
+        fc_end_time = -1;
+        fork
+          request_fc(2'd2, 2'(number % 3), 8'(number), 12'(number));
+        join_none
+        @(posedge lclk);
+        #1;
+        fc_time = $time;
+        repeat (1 + number % 6) @(posedge lclk);
+        fork
+          request_ack(12'(number), 1'b0);
+        join_none
+        @(posedge lclk);
+        #1;
+        request_time = $time;
+        while ((ack_end_time < 0 || fc_end_time < 0) && $time - request_time < 100 * LCLK_PERIOD) begin
+          @(posedge lclk);
+        end
+        ack_wait = ack_end_time < 0 ? 100 : int'((ack_end_time - request_time) / LCLK_PERIOD);
+        fc_wait = fc_end_time < 0 ? 100 : int'((fc_end_time - fc_time) / LCLK_PERIOD);
+        ack_worst = ack_wait > ack_worst ? ack_wait : ack_worst;
+        fc_worst = fc_wait > fc_worst ? fc_wait : fc_worst;
+      end
+      $display("transmit: longest wait from ack_request to the Ack's END %0d lclk cycles, from fc_request to the UpdateFC's END %0d",
+               ack_worst, fc_worst);
+      if (ack_worst > 7 + 10) begin
+        $display("transmit: an Ack waited %0d lclk cycles beside 256-byte TLPs, at most %0d expected", ack_worst, 7 + 10);
+        errors++;
+      end
+      if (fc_worst > 6 + 10 + 1) begin
+        $display("transmit: an UpdateFC waited %0d lclk cycles beside 256-byte TLPs, at most %0d expected", fc_worst, 6 + 10 + 1);
+        errors++;
+      end
+    end
     wait_drained(5000);
 
     // mixed traffic with gaps, denials, DLLPs and configuration replies
