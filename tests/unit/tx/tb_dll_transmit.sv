@@ -868,9 +868,9 @@ module tb_dll_transmit;
     wait_drained(5000);
 
     // Beyond its idle latency (7 cycles for an Ack, 6 for an UpdateFC), a
-    // DLLP may wait for the end of one TLP of 64 payload dwords and a
-    // 4-dword header (70 framed dwords, 9 blocks) and for one deferred start.
-    // An UpdateFC displaced by the Ack follows it one cycle later.
+    // DLLP may wait for the rest of one TLP of 64 payload dwords and a
+    // 4-dword header (70 framed dwords, 9 blocks) and for one DLLP ahead of
+    // it. The Ack is requested while the UpdateFC waits.
     $display("transmit: Acks behind waiting flow control DLLPs, beside %0d back-to-back 256-byte writes", LONG_TLPS);
     tlps = {};
     for (int number = 0; number < LONG_TLPS; number++) begin
@@ -920,8 +920,8 @@ module tb_dll_transmit;
         $display("transmit: an Ack waited %0d lclk cycles beside 256-byte TLPs, at most %0d expected", ack_worst, 7 + 10);
         errors++;
       end
-      if (fc_worst > 6 + 10 + 1) begin
-        $display("transmit: an UpdateFC waited %0d lclk cycles beside 256-byte TLPs, at most %0d expected", fc_worst, 6 + 10 + 1);
+      if (fc_worst > 6 + 10) begin
+        $display("transmit: an UpdateFC waited %0d lclk cycles beside 256-byte TLPs, at most %0d expected", fc_worst, 6 + 10);
         errors++;
       end
     end
