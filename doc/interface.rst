@@ -334,7 +334,11 @@ The block ignores ``pipe_rx_*`` and ``fab_tx_*`` during reset and samples
 Latencies
 ---------
 
-These latencies were measured in simulation on an idle link. The request
+These latencies were measured in simulation on an idle link. While TLPs are
+sent back to back, an Ack, Nak or UpdateFC also waits for the end of the TLP
+being sent, up to 10 lclk cycles more behind TLPs of 256-byte payloads, so
+an Ack can leave up to 28 lclk cycles plus the Ack coalescing timer after
+the last symbol of the TLP that it acknowledges. The request
 signals are the internal requests of the sequence check (``ack_request``,
 ``nak_request``) and of the credit unit (``fc_request``).
 

@@ -297,7 +297,12 @@ Packer and lanes
 The packer places TLPs, DLLPs from ``dll_tx_dllp``, replayed TLPs and
 configuration replies into the dword slots of each 32-byte block, with at
 most ``MAX_STARTS`` starts. ``dll_tx_dllp`` offers Ack and Nak ahead of flow
-control DLLPs, and a Nak replaces a pending Ack. ``dll_tx_lanes`` stripes
+control DLLPs, and a Nak replaces a pending Ack. A DLLP cannot enter a TLP,
+so a waiting DLLP is placed right after the end of the TLP being sent, and
+the TLP start that would share that block waits one cycle for each DLLP
+placed ahead of it, two at most. Behind back-to-back TLPs a DLLP therefore
+waits at most for the rest of one TLP (9 cycles at 256-byte payloads) and
+one DLLP ahead of it. ``dll_tx_lanes`` stripes
 the block into lane output registers at the pins. When nothing is due, the
 lanes carry idle.
 
