@@ -414,8 +414,10 @@ A replay is started by a Nak or by the replay timer, and runs as follows.
   next sequence numbers, so the sequence numbers on the link have no gap.
 * An Ack received during a replay purges at once, and the replay skips each
   acknowledged TLP when it reaches its start.
-* A Nak received during a replay, up to and including the last cycle of its
-  read, marks another replay, which starts when the current one ends.
+* A Nak received while a replay waits for the framer to drain is served by
+  that replay, which reads from the new ACKD_SEQ + 1. A Nak received during
+  the replay's read, up to and including its last cycle, marks another
+  replay, which starts when the current one ends.
 * The replay timer counts only while no replay runs and a sent TLP is
   unacknowledged, and it restarts on every Ack or Nak that makes progress.
 * REPLAY_NUM returns to 0 on progress and counts each replay start. The
