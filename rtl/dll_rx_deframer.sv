@@ -377,7 +377,7 @@ module dll_rx_deframer #(
   // which is shorter than decoding the gathered words.
   function automatic logic [1:0] class_of(input logic has_data, input logic [4:0] kind);
     if (kind == 5'b01010 || kind == 5'b01011) return CLASS_CPL;
-    if ((kind == 5'b00000 && !has_data) || kind == 5'b00010 || kind[4:1] == 4'b0010
+    if ((kind[4:1] == 4'b0000 && !has_data) || kind == 5'b00010 || kind[4:1] == 4'b0010
         || kind == 5'b01100 || kind == 5'b01101 || kind == 5'b01110) return CLASS_NP;
     return CLASS_P;
   endfunction

@@ -20,7 +20,7 @@ module dll_tx_decode (
       tlp_class = CLASS_CPL;
     end else if (kind[4:3] == 2'b10) begin
       tlp_class = CLASS_P;
-    end else if (kind == 5'b00000) begin
+    end else if (kind[4:1] == 4'b0000) begin
       tlp_class = format[1] ? CLASS_P : CLASS_NP;
     end else if (kind == 5'b00010 || kind[4:1] == 4'b0010) begin
       tlp_class = CLASS_NP;
