@@ -46,6 +46,8 @@ module dll_rx_seq #(
   logic [5:0] staged_count;
   logic cfg_taken;
   logic any_bad;
+  logic bad_after_accept;
+  logic bad_last;
   logic any_duplicate;
   logic any_lcrc;
   logic any_later;
@@ -101,6 +103,8 @@ module dll_rx_seq #(
     any_later = 1'b0;
     any_overflow = 1'b0;
     any_duplicate = 1'b0;
+    bad_after_accept = 1'b0;
+    bad_last = tlp_framing & active;
     for (int s = 0; s < SLOTS; s++) begin
       match = |(seq_match[s] & accepted_before[SLOTS-1:0]);
       behind = |(seq_behind[s] & accepted_before[SLOTS-1:0]);
@@ -123,6 +127,11 @@ module dll_rx_seq #(
           any_duplicate = 1'b1;
         end else begin
           any_later = 1'b1;
+        end
+        // track link order of bad TLPs and accepts
+        if (!tlp_lcrc_ok[s] || !behind) begin
+          bad_after_accept = bad_after_accept | (!accept[s] && !accepted_before[0]);
+          bad_last = !accept[s];
         end
       end
     end
@@ -154,18 +163,18 @@ module dll_rx_seq #(
 
   assign staging_empty = staging_used == '0;
 
-  // Nak once until a TLP is accepted
+  // Nak once until a TLP is accepted, in link order within the block
+  // A bad TLP behind an accept always draws the Nak, and the last bad TLP or
+  // accept of the block sets or clears NAK_SCHEDULED.
   logic send_nak;
 
-  assign send_nak = any_bad & (~nak_scheduled | (|accept));
+  assign send_nak = (any_bad & ~nak_scheduled) | bad_after_accept;
 
   always_ff @(posedge clk) begin
     if (rst || !active) begin
       nak_scheduled <= 1'b0;
-    end else if (any_bad) begin
-      nak_scheduled <= 1'b1;
-    end else if (|accept) begin
-      nak_scheduled <= 1'b0;
+    end else if (any_bad || (|accept)) begin
+      nak_scheduled <= bad_last;
     end
   end
 
