@@ -12,8 +12,12 @@ module dll_link
   output logic       pipe_link_down_req
 );
 
+  localparam int DWELL_CYCLES = 32;
+
   logic link_up;
   logic seen_low;
+  logic [4:0] dwell;
+  logic dwell_done;
   logic [1:0] next_state;
 
   // The sample resets high, so that the reset itself never counts as
@@ -37,12 +41,26 @@ module dll_link
     end
   end
 
+  // Hold DL_Inactive for 32 cycles from its entry, however short the low level.
+  // The framer flush, the replay clear, the drop of pending Acks and Naks and
+  // the receive stages ahead of the store act only in DL_Inactive, and the
+  // framer needs up to 21 cycles to drain a TLP of the maximum payload.
+  always_ff @(posedge clk) begin
+    if (rst || link_state != LINK_INACTIVE) begin
+      dwell <= '0;
+    end else if (!dwell_done) begin
+      dwell <= dwell + 5'd1;
+    end
+  end
+
+  assign dwell_done = dwell == 5'(DWELL_CYCLES - 1);
+
   // next state
   always_comb begin
     next_state = link_state;
     case (link_state)
       LINK_INACTIVE: begin
-        if (link_up && seen_low && rx_queues_empty) begin
+        if (link_up && seen_low && rx_queues_empty && dwell_done) begin
           next_state = LINK_INIT;
         end
       end

@@ -253,10 +253,16 @@ module control_tb;
     pipe_link_up <= 1'b1;
     repeat (5) @(negedge clk);
     check(link_state == LINK_INACTIVE, "left DL_Inactive with receive queues not empty");
+    // DL_Inactive lasts 32 cycles from the end of reset, 8 of them gone
     rx_queues_empty <= 1'b1;
-    repeat (3) @(negedge clk);
+    cycles = 8;
+    while (link_state == LINK_INACTIVE && cycles < 60) begin
+      @(negedge clk);
+      cycles++;
+    end
     check(link_state == LINK_INIT, "not DL_Init after link up");
-    $display("link up: DL_Init");
+    check(cycles == 32, $sformatf("DL_Init %0d cycles after reset, expected 32", cycles));
+    $display("link up: DL_Init %0d cycles after reset", cycles);
 
     // InitFC1 until all three InitFC1 arrive
     repeat (12) @(negedge clk);
@@ -396,15 +402,22 @@ module control_tb;
       $display("configuration: six messages, posted credits returned to hdr %0d data %0d", last_hdr, last_data);
     end
 
-    // link loss: back to DL_Inactive, counts cleared
+    // link loss of one cycle: back to DL_Inactive for 32 cycles, counts cleared
     pipe_link_up <= 1'b0;
-    repeat (3) @(negedge clk);
+    @(negedge clk);
+    pipe_link_up <= 1'b1;
+    @(negedge clk);
     check(link_state == LINK_INACTIVE && !dl_up, "not DL_Inactive after link loss");
     offer(2'b01, CLASS_NP, CLASS_NP, 0, 0, 24, 0, grant);
     check(grant == 2'b00, "gate open in DL_Inactive");
-    pipe_link_up <= 1'b1;
-    repeat (3) @(negedge clk);
+    cycles = 1;
+    while (link_state == LINK_INACTIVE && cycles < 60) begin
+      @(negedge clk);
+      cycles++;
+    end
     check(link_state == LINK_INIT, "no new DL_Init after link up");
+    check(cycles == 32, $sformatf("DL_Init %0d cycles after the entry to DL_Inactive, expected 32", cycles));
+    $display("link loss of one cycle: DL_Inactive for %0d cycles", cycles);
     send_dllp(dllp(DLLP_INITFC1 | 8'h00, 8'd0, 12'd0, 0));
     send_dllp(dllp(DLLP_INITFC1 | 8'h10, 8'd0, 12'd0, 0));
     send_dllp(dllp(DLLP_INITFC1 | 8'h20, 8'd0, 12'd0, 0));
@@ -426,7 +439,12 @@ module control_tb;
     pipe_link_up <= 1'b0;
     repeat (3) @(negedge clk);
     pipe_link_up <= 1'b1;
-    repeat (3) @(negedge clk);
+    cycles = 0;
+    while (link_state != LINK_INIT && cycles < 60) begin
+      @(negedge clk);
+      cycles++;
+    end
+    check(link_state == LINK_INIT, "no DL_Init after the second link loss");
     send_dllp(dllp(DLLP_INITFC1 | 8'h00, 8'd0, 12'd0, 0));
     send_dllp(dllp(DLLP_INITFC1 | 8'h10, 8'd0, 12'd0, 0));
     send_dllp(dllp(DLLP_INITFC1 | 8'h20, 8'd0, 12'd0, 0));
