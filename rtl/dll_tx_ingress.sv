@@ -72,7 +72,7 @@ module dll_tx_ingress (
       logic np;
       kind = queue_data[64*queue_sop_dw[2*piece +: 2] +: 5];
       with_data = queue_data[64*queue_sop_dw[2*piece +: 2] + 6];
-      np = (kind == 5'b00000 && !with_data) || kind == 5'b00010 || kind[4:1] == 4'b0010
+      np = (kind[4:1] == 4'b0000 && !with_data) || kind == 5'b00010 || kind[4:1] == 4'b0010
         || kind == 5'b01100 || kind == 5'b01101 || kind == 5'b01110;
       if (queue_sop[piece] && np) begin
         np_in_beat = np_in_beat + 2'd1;
