@@ -150,8 +150,9 @@ Transmit stream format
 
 The TLP header fields that the block reads are those of the PCI Express
 format. The class follows from Fmt and Type. Posted TLPs are memory writes and
-every message. Non-posted TLPs are memory reads, I/O and configuration
-requests and atomics. Completions are Type 01010 and 01011. The maximum
+every message. Non-posted TLPs are memory read requests, locked ones
+included (Type 00000 or 00001 without data), I/O and configuration requests
+and atomics. Completions are Type 01010 and 01011. The maximum
 payload is 256 bytes.
 
 Receive stream format
@@ -320,7 +321,10 @@ clears the link to DL_Inactive and requests link down. On DL_Inactive,
 NEXT_TRANSMIT_SEQ is 0, ACKD_SEQ is 4095 and NEXT_RCV_SEQ is 0.
 
 The link leaves DL_Inactive only after ``pipe_link_up`` has been sampled low
-and then high. After a reset, only a low sample taken once the reset has ended
+and then high, and no earlier than 32 lclk cycles after it entered
+DL_Inactive (after a reset, after the reset ended). A fall of
+``pipe_link_up`` without a reset takes ``pipe_tx`` to idle within 8 lclk
+cycles, and no TLP, Ack or Nak of the old session follows. After a reset, only a low sample taken once the reset has ended
 counts, and the reset itself does not. If the PHY keeps ``pipe_link_up`` high
 through a reset, the link stays in DL_Inactive until ``pipe_link_up`` falls
 and rises again. A PHY that holds ``pipe_link_up`` low for as long as

@@ -354,7 +354,10 @@ Sequence check
 The sequence check in ``dll_rx_seq`` decides the fate of every TLP. It follows
 the receive rules of the Data Link Layer chapter (NEXT_RCV_SEQ, duplicates
 acknowledged and discarded, one Nak until a good TLP arrives), with one
-addition. It tracks the occupancy of the header staging pool, counting TLPs
+addition. The TLPs of one receive block are judged in link order. A bad TLP
+draws a Nak if NAK_SCHEDULED is clear or an earlier TLP of the block was
+accepted, and is discarded silently otherwise. NAK_SCHEDULED after the block
+follows its last bad or accepted TLP, and a block gives at most one Nak. It tracks the occupancy of the header staging pool, counting TLPs
 that it has passed but that have not yet reached the pool, and treats a TLP
 that would find no staging space like one with a bad LCRC. NEXT_RCV_SEQ then
 does not advance and a Nak follows, so no TLP is lost or delivered twice, and
@@ -555,7 +558,7 @@ Link state
 State          Entered when
 =============  ==========================================================================
 DL_Inactive    reset, or ``pipe_link_up`` falls in any state
-DL_Init        ``pipe_link_up`` has been seen low and then high since the last entry to DL_Inactive, and the receive side is empty (see Link loss without a reset)
+DL_Init        ``pipe_link_up`` has been seen low and then high since the last entry to DL_Inactive, at least 32 lclk cycles have passed since that entry, and the receive side is empty (see Link loss without a reset)
 DL_Active      the InitFC exchange of every class is complete
 =============  ==========================================================================
 
@@ -565,6 +568,13 @@ up through a reset, the link therefore stays in DL_Inactive until
 ``pipe_link_up`` falls and rises again. A PHY that holds ``pipe_link_up`` low
 while ``pipe_link_down_req`` is high always gives that low sample, because
 ``pipe_link_down_req`` falls one lclk cycle after the reset ends.
+
+The link stays in DL_Inactive for at least 32 lclk cycles, counted from its
+entry or, after a reset, from the end of the reset, however short the low
+level of ``pipe_link_up``. The deepest flush within it is that of the
+framer, 21 cycles for a granted TLP of maximum payload behind the packer's
+reserved beats, so the framer, the replay buffer, waiting Acks and Naks and
+the receive pipeline of the old session are cleared before DL_Init.
 
 On entry to DL_Inactive the sequence numbers return to the values given in
 the interface description, section Resets at the ports, the replay buffer is
