@@ -358,8 +358,9 @@ one receive block are judged in link order. A bad TLP draws a Nak if
 NAK_SCHEDULED is clear or an earlier TLP of the block was accepted, and is
 discarded silently otherwise. NAK_SCHEDULED after the block follows its last
 bad or accepted TLP, and a block gives at most one Nak. The check makes one
-addition to the chapter's rules. It tracks the occupancy of the header staging pool, counting TLPs
-that it has passed but that have not yet reached the pool, and treats a TLP
+addition to the chapter's rules. It tracks the occupancy of the header
+staging pool, counting TLPs that it has passed but that have not yet reached
+the pool, and treats a TLP
 that would find no staging space like one with a bad LCRC. NEXT_RCV_SEQ then
 does not advance and a Nak follows, so no TLP is lost or delivered twice, and
 the overflow counter records it. Because header credits are held back while
