@@ -84,7 +84,7 @@ RATES_BUILD ?= build/rates
 RATES_THREADS ?= 2
 RATES_STARTS ?= 2 3
 RATES_RUNS ?= tx_reads:reads:16:8.0 rx_two_classes:two_classes:16:8.0 rx_three_classes:three_classes:16:8.0 \
-  rx_two_classes_fast:two_classes:10:8.0 rx_posted_writes:posted_writes:16:7.4
+  rx_two_classes_fast:two_classes:10:8.0 rx_posted_writes:posted_writes:16:8.0
 RATES_BENCH := $(wildcard tb/macros/*.v) tests/bench/sokolov_dll_rates_tb.sv
 RATES_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v)

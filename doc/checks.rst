@@ -252,7 +252,7 @@ tx_reads              minimum reads on ``fab_tx``, one in every beat in which   
 rx_two_classes        minimum reads and completions without data, alternating     16           8.0
 rx_three_classes      1-dword posted writes, minimum reads and completions        16           8.0
 rx_two_classes_fast   as rx_two_classes                                           10           8.0
-rx_posted_writes      posted writes of 4 payload dwords (3-dword header)          16           7.4
+rx_posted_writes      posted writes of 4 payload dwords (3-dword header)          16           8.0
 ====================  ==========================================================  ===========  ======
 
 Transmit is counted in framed TLP dwords (STP to END) at the ``pipe_tx``
@@ -260,8 +260,8 @@ pins. The tx_reads run also prints the reads per cycle and the share of fclk
 cycles in which ``fab_tx_np_ready`` is high. The partner advertises infinite
 credit and acknowledges every TLP in the cycle in which its END arrives. Receive is
 counted in framed TLP dwords at the ``pipe_rx`` pins, with ``fab_rx_ready``
-always high and no PHY delay. The rx_posted_writes target is the
-specification's figure, and the requirement is 8.0.
+always high and no PHY delay. Every target is the 8 dwords per cycle that
+the requirements ask for in each direction.
 
 On receive, the partner is built like this block. It packs at most
 ``MAX_STARTS`` packet starts into a block, keeps at most 256 TLPs for replay

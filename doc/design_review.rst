@@ -234,19 +234,20 @@ hold-back only, without the specification or the RTL.
      - The window of 32 keeps r TLPs per cycle in a class only while r times
        the header credit loop is at most 32. A mix of two classes of minimum
        TLPs needs 0.8 per cycle in each, so a loop of at most 40 cycles. The
-       plan's loop is 39 cycles before both PHYs are added, so any PHY
-       latency above one cycle takes the mix below 8 dwords per cycle. With
-       11 cycles for both PHYs the loop is 50 cycles, and the mix runs at
-       1.28 TLPs per cycle (6.4 dwords per cycle). A class streamed alone
-       with 16-byte posted writes (9 dwords on the link) needs 0.89 TLPs per
-       cycle for 8 dwords per cycle, which is 35 credits even over 39 cycles,
-       so it runs at about 7.4 dwords per cycle although its queue takes one
+       plan's loop adds up to 39 cycles before both PHYs, but the rate bench
+       measures about 44 against a partner built like this block (16 cycles
+       from an UpdateFC's last symbol to the TLP that uses it), so the mix
+       runs at 7.29 dwords per cycle with no PHY latency, and lower with it.
+       A class streamed alone with 16-byte posted writes (9 dwords on the
+       link) needs 0.89 TLPs per cycle for 8 dwords per cycle, and runs at
+       6.99 dwords per cycle in the same bench although its queue takes one
        header per cycle.
      - moderate
      - Open. A window of about 48 credits would cover a loop of 50 cycles
        at 0.89 TLPs per cycle, and it needs a pool of 48 entries (about
        2,500 more flip-flops) or a new proof that the pool cannot overflow.
-     - no test yet
+     - rate bench (``make rates``), runs rx_two_classes and
+       rx_posted_writes
    * - T3
      - An UpdateFC now keeps the fields it had at its request until
        ``fc_taken``. While transmit sends TLPs with 256-byte payloads back to

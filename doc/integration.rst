@@ -440,20 +440,23 @@ limits below apply to the block as built.
   with the block's netlist and SPEF, before tape-out.
 * The macros have typical-only views, so the Liberty views, the power and
   every macro timing figure are estimates.
-* A sustained stream of minimum TLPs of one class alone runs at about 0.82
-  TLPs (4.1 dwords) per cycle against a partner built like this block,
-  because freed header credits are held back while the staging pool is in
-  use.
-* Review row T2 is open. A mix of two classes of minimum TLPs falls below 8
-  dwords per cycle once both PHYs add more than one cycle to the header
-  credit loop, to about 6.4 dwords per cycle with 11 cycles for both PHYs. A class of
-  16-byte posted writes alone runs at about 7.4 dwords per cycle.
+* A sustained stream of minimum TLPs of one class alone runs at about 0.73
+  to 0.78 TLPs per cycle against a partner built like this block, because
+  freed header credits are held back while the staging pool is in use.
+* Review row T2 is open. Against a partner built like this block and with no
+  PHY latency, a mix of two classes of minimum TLPs runs at 7.29 dwords per
+  cycle and a class of 16-byte posted writes alone at 6.99, against 8. Both
+  PHYs' latency lowers both figures further. A mix of three classes keeps
+  8.0.
 * Review row T3 is open. While the block transmits TLPs of 256-byte
   payloads back to back, an UpdateFC can wait about 9 cycles, and a class
-  streamed alone then falls from about 0.82 to about 0.67 TLPs per cycle.
-* A stream of non-posted TLPs alone runs at about one every 3 cycles (about
-  1.7 dwords per cycle), and a non-posted start held back by its ready holds
-  back posted traffic until the ready returns.
+  streamed alone then falls to about 0.67 TLPs per cycle (arithmetic in the
+  review table, not a bench run).
+* A stream of minimum reads alone runs at 1.12 framed dwords per cycle
+  (about one read every 4.5 cycles), against the 8 that back-to-back minimum
+  TLPs are to keep, because of the non-posted reservation behind
+  ``fab_tx_np_ready``. A non-posted start held back by its ready holds back
+  posted traffic until the ready returns.
 * If the partner ignores its data credits, the TLPs beyond them are Nak'd
   as if their LCRC had failed. Committed data is never overwritten.
 * A DLLP whose SDP is in dword 7 is handled with the next block. If it and

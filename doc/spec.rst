@@ -278,10 +278,12 @@ which cross from lclk as a 3-bit Gray count.
 
 The reservation also bounds the rate of non-posted TLPs. At most 4 are
 between the fabric and the gate, and a slot is free again only after its TLP
-is granted and the count has crossed back into fclk. A stream of reads alone
-therefore runs at about one every 3 cycles, or about 1.7 framed dwords per
-cycle. Read requests for DMA at the full completion rate need about one every
-8 cycles, so this serves them.
+is granted and the count has crossed back into fclk. A stream of minimum
+reads alone therefore runs at about one every 4.5 cycles (0.224 reads, 1.12
+framed dwords per cycle in the rate bench), far below the 8 dwords per cycle
+that the requirements ask for back-to-back minimum TLPs. Read requests for
+DMA at the full completion rate need about one every 8 cycles, so this
+serves them.
 
 Sequence numbers and LCRC
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -659,13 +661,18 @@ The block has these limits as built.
 * A sustained stream of minimum TLPs of one class alone runs at one TLP per
   cycle only while its header credit loop is 32 cycles or shorter, because
   header credits are held back to protect the staging pool. Against a partner
-  built like this block the loop is about 39 cycles plus both PHYs, so such a
-  stream falls to about 0.82 TLPs (about 4.1 dwords) per cycle. It is never
-  Nak'd (see Staging pool).
+  built like this block the loop is about 41 to 44 cycles plus both PHYs, so
+  such a stream falls to about 0.73 to 0.78 TLPs per cycle. It is never Nak'd
+  (see Staging pool).
+* Receive misses 8 dwords per cycle for a mix of two classes of minimum TLPs
+  (7.29) and for 16-byte posted writes alone (6.99), with a partner built
+  like this block and no PHY latency (rate bench), and falls further as the
+  PHYs lengthen the header credit loop. A mix of three classes keeps 8.0.
 * If the partner ignores its data credits, the TLPs beyond them are Nak'd
   as if their LCRC had failed. Committed data is never overwritten.
-* A stream of non-posted TLPs alone runs at about one every 3 cycles (see
-  Decode and credit gate).
+* Transmit misses 8 dwords per cycle for minimum reads alone, which run at
+  1.12 framed dwords per cycle (see Decode and credit gate). Back-to-back
+  minimum completions and posted TLPs keep 8.0.
 * A non-posted start held back by its ready can hold back posted traffic
   until that ready returns (see Class readies).
 * A DLLP whose SDP is in dword 7 is passed on in the next block's cycle 3.
@@ -742,11 +749,20 @@ last symbol at the ``pipe_rx`` pins to the queue write  14
 total, without the two PHYs                             about 39
 ======================================================  ===========
 
-A mix of three classes needs about 21 credits of each in that loop and keeps
-the full receive rate. A mix of two needs about 31 of each, just within the
-32. The 14 cycles were measured in simulation for a minimum read on an idle
-link, and the partner's part assumes a block like this one. The testbench
-partner answers faster, and a class alone ran at one TLP per cycle there.
+The rows add up to about 39 cycles, but the rate bench measures a longer
+loop. Against a partner that starts a TLP with an UpdateFC's credits 16
+cycles after that UpdateFC's last symbol at the ``pipe_tx`` pins, a mix of
+two classes of minimum TLPs runs at 0.729 TLPs per cycle in each, so its loop
+is about 44 cycles and the block's own share about 27, about 5 more than the
+sum of its rows above. Where those cycles go has not been measured. With that
+loop a mix of three classes needs about 23 credits of each and keeps the full
+receive rate (8.0 dwords per cycle). A mix of two needs about 35 of each, so
+the window of 32 holds it to 1.46 TLPs (7.29 dwords) per cycle, and 16-byte
+posted writes alone run at 0.78 TLPs (6.99 dwords) per cycle. Both are
+misses of the 8 dwords per cycle that the requirements ask for, and both
+PHYs lengthen the loop further. The 14 cycles were measured in simulation
+for a minimum read on an idle link. The testbench partner answers faster,
+and a class alone ran at one TLP per cycle there.
 
 Ack and UpdateFC turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
