@@ -15,6 +15,10 @@ module sokolov_dll_capture_tb;
   // shift edges that cover the minimum reset length in both domains
   localparam int RESET_EDGES = 32;
 
+  // further shift edges after a reset, so that the link's hold of DL_Inactive (32 lclk cycles from
+  // the end of the reset) has run out and the first symbol counts from the rise of pipe_link_up alone
+  localparam int LINK_HOLD_EDGES = 16;
+
   // fab_tx_ready falls within 9 fclk cycles after frst_n falls
   localparam int FCLK_RESET_EDGES = 9;
 
@@ -313,7 +317,7 @@ module sokolov_dll_capture_tb;
     tclk_low();
     lrst_n = 1;
     frst_n = 1;
-    shift(RESET_EDGES);
+    shift(RESET_EDGES + LINK_HOLD_EDGES);
     if (fab_tx_ready !== 1'b1 || pipe_link_down_req !== 1'b0 || pipe_tx_datak !== 32'h0)
       fail($sformatf("after a reset in shift: fab_tx_ready %b, pipe_link_down_req %b, pipe_tx_datak %h, expected 1, 0 and idle",
                      fab_tx_ready, pipe_link_down_req, pipe_tx_datak));
