@@ -1,0 +1,94 @@
+RTL repairs after release 1.1
+=============================
+
+Simulation at the block's ports, on the RTL of commit 9469f1a (releases 1.0
+and 1.1), found nine faults. All of them went into one change of the RTL,
+frozen again at commit 7c4a843. Each fault has a phase in the top-level
+testbench that fails on 9469f1a and passes now. The bench failures below
+are the lines of the first build of each phase on the RTL of 9469f1a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Fault and mend
+     - Bench run and phase
+     - Failure on 9469f1a
+   * - A TLP that runs past a lost END wrote units over committed data. Every
+       unit write is now bounded by its region's free units, and a TLP writes
+       at most ceil(Length / 4) units (3b3ff2f, 29e375b).
+     - errors, lost END
+     - ``receive: fab_rx TLP id 2000005a dword 35 is 00000000, expected
+       7cfaeeee``
+   * - A digest was stored as payload, so the next TLP of the class was read
+       one unit off. The store now keeps Length dwords (3b3ff2f).
+     - rx_data, digests
+     - ``receive: fab_rx TLP id 20000839 dword 3 is 079247c7, expected
+       16278c26``
+   * - A short link loss left DL_Inactive before the framer, the replay buffer
+       and the receive side had flushed. DL_Inactive is now held for 32 cycles
+       (074c6b7).
+     - reset_lclk, short link losses
+     - ``pipe_tx: TLP seq 31 sent where seq 0 was due``, and with +keep_going
+       ``traffic not delivered after 3008 lclk cycles``
+   * - A lost UpdateFC was never sent again. Every class now gets one at least
+       every 32,768 cycles (9147b6c).
+     - credits, lost UpdateFCs
+     - ``credits: no UpdateFC of class 0 on pipe_tx within 45 us of the last
+       one lost on the link, partner holds 12 TLPs``
+   * - A DLLP waited for a block that ended a TLP with no start after it. It
+       now goes right after the next TLP end (e32df68).
+     - replay, busy link
+     - ``replay: Ack on pipe_tx 70 lclk cycles after the write's END on
+       pipe_rx beside back-to-back 64-dword writes, limit 50``
+   * - The TLP granted in a Nak's rewind cycle was neither sent nor replayed.
+       The gate is now held in that cycle (53008dc).
+     - replay, offered write and parked reads
+     - ``0 of 1 new TLPs and 3 of 3 replayed`` for a write offered 9 cycles
+       before the Nak's END, and ``pipe_tx: TLP seq 52 sent where seq 51 was
+       due`` (both on a scratch mend of the earlier fault)
+   * - A Nak in the last cycle of a replay read was lost. It now starts the
+       next replay (9be5ca8).
+     - replay, second Nak
+     - ``1 of 2 completions replayed`` (on a scratch mend of the earlier
+       faults)
+   * - A TLP ahead of NEXT_RCV_SEQ and the expected TLP in one block drew a
+       second Nak. The block is now judged in link order (09b1037).
+     - errors, TLP ahead then expected
+     - ``errors: 2 Naks on pipe_tx (the last for seq 157) ... expected 1``
+   * - MRdLk was classed as posted. It is now non-posted in both decodes and
+       in the ingress count (3e9decd, 7c4a843).
+     - credits, locked reads
+     - ``receive: fab_rx gave class 0 for TLP id 20000001 of class 1``
+
+The replay run stops at its first failing phase, so its later phases were
+shown to fail on a scratch copy of the RTL that carried the mends of the
+faults ahead of them, built outside the repository. The transmit half of
+the locked read phase, the link-loss variant of the lost END and the Nak
+4095 case of the short losses were not run on 9469f1a alone, because an
+earlier phase of the same run fails first.
+
+The whole bench (12 runs) passes on commit 7c4a843 with the test changes
+after it, in the sign-off command's bench check (17 of 17 items). The unit
+benches carry cases of their own for the store, the hold, the rewind grant,
+the second Nak, the periodic UpdateFC and the DLLP placement, each seen to
+fail on the RTL of 9469f1a.
+
+What the repairs could not give
+-------------------------------
+
+An Ack beside back-to-back TLPs cannot leave within 18 cycles plus the Ack
+coalescing timer of the TLP's last symbol, as it does on an idle link,
+because a DLLP cannot enter a TLP. It waits for the rest of the TLP being
+sent and for at most one DLLP ahead of it, up to 10 cycles more behind
+64-dword writes. The bench holds it to that bound (28 cycles plus the
+timer), and the replay run measured at most 54 cycles with the timer at 32.
+Meeting 18 cycles would need the Ack to be requested before the timer
+expires while a TLP is being sent, which the repairs did not add. The miss
+stands in the pending list (row ``ack_behind_tlps``).
+
+The rate bench gives the same figures on the repaired RTL as on 9469f1a
+(record "Rate bench"), within 0.005 dwords per cycle: minimum reads alone
+1.120 dwords per cycle on transmit, a two-class mix 7.294 and 16-byte
+posted writes 6.990 on receive, a mix of three classes and a two-class mix
+against a faster partner 8.000.
