@@ -265,7 +265,8 @@ Bring the block up as follows:
 4. The PHY lowers and then raises ``pipe_link_up`` when the link has
    trained. The block leaves DL_Inactive only after it has sampled
    ``pipe_link_up`` low and then high after the reset, so that the partner
-   restarts with it. ``fab_dl_up`` rises when the InitFC exchange is
+   restarts with it, and no earlier than 32 lclk cycles after the reset
+   ended. ``fab_dl_up`` rises when the InitFC exchange is
    complete.
 
 The 24 cycles cover the slowest route, that of lrst_n into lclk, through
@@ -280,6 +281,8 @@ committed receive TLP. The link waits for the receive queues, so if the
 fabric holds a class ready low, the link stays down. TLPs that the egress has
 read may still wait for their ready, so the link can come back before the
 fabric has taken them (specification, section Link loss without a reset).
+The link stays in DL_Inactive for at least 32 lclk cycles however short the
+loss, and ``pipe_tx`` is idle within 8 lclk cycles after the fall.
 
 Hold both reset pins high in shift and capture. The second stages of the
 reset synchronizers lie on the scan chains, so the patterns control the
