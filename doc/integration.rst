@@ -447,7 +447,8 @@ limits below apply to the block as built.
   to 0.78 TLPs per cycle against a partner built like this block, because
   freed header credits are held back while the staging pool is in use.
 * Review row T2 is open. Against a partner built like this block and with no
-  PHY latency, a mix of two classes of minimum TLPs runs at 7.29 dwords per
+  PHY latency (rate bench, ``make rates``, on the RTL of commit 7c4a843), a
+  mix of two classes of minimum TLPs runs at 7.29 dwords per
   cycle and a class of 16-byte posted writes alone at 6.99, against 8. Both
   PHYs' latency lowers both figures further. A mix of three classes keeps
   8.0.
@@ -456,7 +457,7 @@ limits below apply to the block as built.
   streamed alone then falls to about 0.67 TLPs per cycle (arithmetic in the
   review table, not a bench run).
 * A stream of minimum reads alone runs at 1.12 framed dwords per cycle
-  (about one read every 4.5 cycles), against the 8 that back-to-back minimum
+  (about one read every 4.5 cycles, same rate bench), against the 8 that back-to-back minimum
   TLPs are to keep, because of the non-posted reservation behind
   ``fab_tx_np_ready``. A non-posted start held back by its ready holds back
   posted traffic until the ready returns.

@@ -666,12 +666,14 @@ The block has these limits as built.
   (see Staging pool).
 * Receive misses 8 dwords per cycle for a mix of two classes of minimum TLPs
   (7.29) and for 16-byte posted writes alone (6.99), with a partner built
-  like this block and no PHY latency (rate bench), and falls further as the
+  like this block and no PHY latency (rate bench, ``make rates``, on the RTL
+  of commit 7c4a843), and falls further as the
   PHYs lengthen the header credit loop. A mix of three classes keeps 8.0.
 * If the partner ignores its data credits, the TLPs beyond them are Nak'd
   as if their LCRC had failed. Committed data is never overwritten.
 * Transmit misses 8 dwords per cycle for minimum reads alone, which run at
-  1.12 framed dwords per cycle (see Decode and credit gate). Back-to-back
+  1.12 framed dwords per cycle in the same rate bench (see Decode and credit
+  gate). Back-to-back
   minimum completions and posted TLPs keep 8.0.
 * A non-posted start held back by its ready can hold back posted traffic
   until that ready returns (see Class readies).
