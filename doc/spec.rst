@@ -1060,3 +1060,10 @@ die, core                563.22 x 128.52 um, 558.9 x 124.2    the same
 Insertion delay is given as lclk / fclk. Shift still misses the insertion
 delay limit of 350 ps, which the project's clock check judges, and the miss
 stands open with its cause in the sign-off configuration's pending list.
+
+The repaired RTL of commit 7c4a843 is laid out by the same flow, and that
+layout is not signed off: its whole sign-off has not run. Its slack (54 of
+54) and electrical (19 of 19) checks pass, with setup at +51.3 ps (shift
+at SS) and hold at +0.9 ps (shift at FF), and the project's checks give
+insertion delays of 293.0 / 296.3 ps in func, 328.2 / 330.8 ps in capture
+and 421.0 / 425.9 ps in shift at SS.

@@ -41,6 +41,8 @@ designed, escaped names    GDS, slack sign-off  --            --               -
 designed clocks (924e9ac)  GDS, sign-off parts  +48.9         0                +3.7       0         0 / 0    28,873
 release 1.1 (7c69acf)      whole sign-off       +48.9         0                +3.7       0         0 / 0    28,873
 rates (9469f1a)            rate bench           --            --               --         --        --       --
+RTL repairs (7c4a843)      bench, sign-off      --            --               --         --        --       --
+repaired layout (7c4a843)  GDS, sign-off parts  +94.5         0                +0.9       0         0 / --   --
 =========================  ===================  ============  ===============  =========  ========  =======  ==========
 
 The records below say what each run decided. ``signoff.csv`` holds the
@@ -70,3 +72,4 @@ generates it, and the record check of every later whole run compares with it.
    clock_designed
    release_1_1
    rates
+   rtl_repairs

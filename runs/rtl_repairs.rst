@@ -68,8 +68,18 @@ the locked read phase, the link-loss variant of the lost END and the Nak
 4095 case of the short losses were not run on 9469f1a alone, because an
 earlier phase of the same run fails first.
 
-The whole bench (12 runs) passes on commit 7c4a843 with the test changes
-after it, in the sign-off command's bench check (17 of 17 items). The unit
+The whole bench (12 runs) passes on the repaired RTL with the test changes
+after it, in the sign-off command's bench check (17 of 17 items). Its
+mutants check first caught 26 of 30 mutants and 18 of 20 in the control
+logic: mutants 105 and 111, both in the sequence check's new link-order
+logic, survived, 105 because an existing phase meant to end three TLPs in
+one block set TD on them, so a digest pushed the third into the next block.
+That phase now keeps TD clear, and two new phases of the errors run (a
+good TLP, a TLP ahead and a duplicate in one block, and a bad LCRC on a
+sequence number behind NEXT_RCV_SEQ) fail with each mutant applied to a
+copy of the RTL. The check then caught 26 of 30 and 20 of 20; survivors 3,
+15, 22 and 23 remain as before. Coverage is 99.7% of lines and 99.0% of
+branches. The unit
 benches carry cases of their own for the store, the hold, the rewind grant,
 the second Nak, the periodic UpdateFC and the DLLP placement, each seen to
 fail on the RTL of 9469f1a.
@@ -92,3 +102,62 @@ The rate bench gives the same figures on the repaired RTL as on 9469f1a
 1.120 dwords per cycle on transmit, a two-class mix 7.294 and 16-byte
 posted writes 6.990 on receive, a mix of three classes and a two-class mix
 against a faster partner 8.000.
+
+Layout of the repaired RTL
+--------------------------
+
+``make final`` laid out the RTL of commit 7c4a843 with the flow,
+constraints and settings of release 1.1 unchanged, from an empty folder at
+the pinned four threads, in 19 minutes. Synthesis gave 170,629 cells
+(40,477 registers), against 169,673 for the RTL of 9469f1a. The router's
+last report after the ECO rounds read::
+
+  route: 0 markers left after the detailed route
+  eco: worst slack max 87.2, worst slack min 13.9, tns max 0.0
+  final: 0 wiring faults
+  final: every endpoint is timed
+
+The sign-off command then ran its slack and electrical checks on that
+layout (``--only slack,electrical,clocks``, its own output folder)::
+
+  PASS  electrical   19 of 19 items passed, 6817 s
+  PASS  slack        54 of 54 items passed, 6826 s
+
+Worst slack in ps, setup / hold, read from the check's path reports of each
+mode and corner, beside release 1.1's:
+
+========  =================  =================  =================  ============================
+mode      SS                 TT                 FF                 release 1.1, SS / FF
+========  =================  =================  =================  ============================
+func      +94.5 / +32.4      +194.9 / +20.1     +236.7 / +5.0      +48.9 / +31.0, +236.7 / +6.7
+shift     +51.3 / +32.4      +343.1 / +20.1     +409.7 / +0.9      +151.7 / +31.0, +377.3 / +3.7
+capture   +92.2 / +32.4      +191.4 / +20.1     +233.6 / +5.0      +48.9 / +31.0, +233.7 / +6.7
+========  =================  =================  =================  ============================
+
+Setup at SS in func and capture rose by more than 40 ps. Shift setup at SS
+fell to +51.3 ps, on scan_en into the lclk controller's synchronizer
+against its 6.0 ns bound, through a repair chain of 19 buffers and
+inverters that the scan_en tree now carries. The worst hold, +0.9 ps in
+shift at FF, is the port input ``pipe_rx_data[65]`` into its lane register,
+timed against the reference register of the port budget on the fclk tree;
+it met, but with less margin than release 1.1's +3.7 ps. Both stand in the
+pending row ``slack_margins``.
+
+``make checks`` on the layout passed the outline (52.0% start), the SLVT
+share (7.0%), every scan chain, the clock slew (at most 77.8 ps against 80),
+both controller simulations and both four-state simulations. The clock check
+failed on the shift insertion alone, 421.0 / 425.9 ps at SS (row
+``clock_insertion``), with func at 293.0 / 296.3 ps, capture at 328.2 /
+330.8 ps and skew at most 61.4 ps. The views check failed because the
+committed scan description was that of release 1.1; ``make hand-off-docs``
+wrote it again from the new netlist (commit 2d8f5b4).
+
+Not run on this layout: the sign-off command's gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, drc,
+lvs, corners, parasitics, sdc, constrained, exceptions and goals checks,
+and the whole ``make signoff``. CI on a clean clone of commit 2d8f5b4
+(``.ci/run``, ``make ci`` 2,095 s) proved the placed netlist equal to the
+RTL with the equivalence checker, and its early sign-off run on the placed
+layout passed sdc (31 of 31), constrained (26 of 26), exceptions (3 of 3)
+and placement. The clocks check of the partial run had not ended when the
+session's work landed, so it is not judged here.

@@ -27,90 +27,105 @@ buffers".
 
 ## Status
 
-Release 1.1 is commit 7c69acf. Its release run, one `make signoff
-SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of that commit,
-ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge), every mode at SS, TT and
-FF, in 4 h 25 min (record "Release run of release 1.1" in
-[runs](runs/README.rst)). The project's own checks in the same run pass
-except for one figure: the insertion delay in shift mode, 431.0 / 422.6 ps
-at SS (lclk / fclk), is over the specification's 350 ps and stays open in
-`signoff/pending` with its floor of about 375 ps.
+Release 1.1 is commit 7c69acf, and it is the signed-off block. Its release
+run, one `make signoff SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record` in a clean
+clone of that commit, ended **SIGNOFF PASS** (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge), every
+mode at SS, TT and FF, in 4 h 25 min (record "Release run of release 1.1"
+in [runs](runs/README.rst)). Its project checks passed except for the
+insertion delay in shift mode (431.0 / 422.6 ps at SS). `git checkout
+7c69acf` and `make final` still build it byte for byte.
 
-Release 1.1 differs from release 1.0 (commit 2041d2c) in its clock
-distribution, which the flow's own script now designs instead of the tree
-builder (record "Designed clock distribution"), and in the scan order that
-the new leaves give. The RTL is still that
-of commit 9469f1a. Func and capture now meet the insertion limit (303.5 /
-293.3 ps and 338.5 / 327.5 ps at SS, against 331.5 / 340.1 and 366.4 /
-374.1 ps on release 1.0), setup at SS rose from +21.4 to +48.9 ps and the
-worst hold from +2.7 to +3.7 ps. `make final` gave the released layout
-byte for byte three times at the pinned four threads.
+Main now holds the repaired RTL, frozen again at commit 7c4a843 (section
+RTL freeze): nine faults that simulation at the ports found in the RTL of
+releases 1.0 and 1.1, among them received data overwritten after a lost
+END, digests, short link losses, lost UpdateFCs, DLLPs starved behind
+back-to-back TLPs and two replay races (record "RTL repairs after release
+1.1"). Each fault has a phase in the testbench that fails on the old RTL
+and passes now. `make final` lays the repaired RTL out with the flow of
+release 1.1 unchanged. **That layout is not signed off**: its whole `make
+signoff` has not run. The sign-off command's lock, design, bench, coverage
+and mutants checks pass on it, and so do its slack and electrical checks
+(figures below), and `make checks` passes except for the same shift
+insertion miss and the scan description, which was then regenerated. The
+rest of the sign-off (gate-level tests, equivalence, power, IR, DRC, LVS
+and the constraint audits) has not run on the repaired layout (row
+`repaired_layout` in `signoff/pending`).
 
 The design is one level, so its flat timing is the sign-off command's own.
-Each row below names the run of its figure: "release 1.1 run" is the whole
-`make signoff` of release 1.1 (the sign-off command, then `make checks`),
-and each other row names the target that gave its figure.
+Each row below names the run of its figure: "repaired layout" is `make
+final` on the RTL and flow of commit 7c4a843 with the sign-off command's checks named in
+the row and `make checks`, "release 1.1 run" is the whole `make signoff`
+of release 1.1, and "rate bench" is `make rates` on the RTL of 7c4a843.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 | release 1.1 run (7c69acf), bench `workload` |
-| receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 | release 1.1 run (7c69acf), bench `workload` |
-| receive rate with both PHYs' latency | 8 dwords per cycle | about 6.4 with 11 cycles for both PHYs (open) | review row T2, arithmetic on the header credit loop, RTL 9469f1a; no bench run |
-| setup, func, capture and shift at SS, TT and FF | met | +48.9 ps (func and capture at SS), +151.7 ps shift; release 1.0: +21.4 ps (capture at SS) | release 1.1 run (7c69acf), slack |
-| hold, every mode and corner | met | +3.7 ps (shift at FF), +6.7 ps func and capture at FF; release 1.0: +2.7 ps (shift at FF), +14.0 ps func and capture | release 1.1 run (7c69acf), slack |
-| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 169,119 without buffers and ties; 196,862 standard cells placed and routed | release 1.1 run (7c69acf), size and placement |
-| SLVT share | at most 35% | 7.1% | release 1.1 run (7c69acf), `make checks` |
-| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 51.8% start; die 563.22 x 128.52 um, 72,385 um2 | release 1.1 run (7c69acf), `make checks` |
-| skew | at most 80 ps per domain | at most 66.7 ps (lclk) and 51.5 ps (fclk), every mode and corner | release 1.1 run (7c69acf), `make checks` |
-| insertion delay, pin to flop | at most 350 ps | func 303.5 / 293.3 ps, capture 338.5 / 327.5 ps; shift 431.0 / 422.6 ps at SS (open) | release 1.1 run (7c69acf), `make checks` |
-| clock slew | the SDC's 80 ps | at most 72.7 ps | release 1.1 run (7c69acf), `make checks` |
-| IR drop | at most 3% per rail | VDD 2.451%, VSS 2.405% at 262.3 mW (workload run, TT) | release 1.1 run (7c69acf), power and IR |
-| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.1 run (7c69acf), drc and lvs |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | release 1.1 run (7c69acf) |
-| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 95.0% of control (19 of 20) | release 1.1 run (7c69acf) |
-| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.1 run (7c69acf), gatesim |
-| scan shift | every chain | 16 chains, every bit | release 1.1 run (7c69acf), `make checks` |
-| hold buffers | (none set) | 2,829, against 3,725 on release 1.0 | `make hold-buffers` on the layout of 924e9ac, byte-identical to release 1.1's |
+| transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 with minimum completions and posted TLPs; 1.12 with minimum reads alone (miss) | repaired RTL, bench `workload`; rate bench `tx_reads` |
+| receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 with three classes; 7.29 with two classes against a partner built like this block, no PHY latency (miss) | repaired RTL, bench `workload`; rate bench `rx_three_classes`, `rx_two_classes` |
+| receive rate, 16-byte posted writes alone | 8 dwords per cycle | 6.99 against a partner built like this block (miss) | rate bench `rx_posted_writes` |
+| Ack beside back-to-back TLPs | at the latest when the Ack coalescing timer expires | 18 cycles plus the timer on an idle link; up to 28 plus the timer beside 64-dword writes (54 cycles measured with the timer at 32), against 18 plus the timer (miss) | repaired RTL, bench `replay` |
+| setup, func, capture and shift at SS, TT and FF | met | +92.2 ps (capture at SS), +94.5 ps func at SS, +51.3 ps shift at SS; release 1.1: +48.9 ps (func and capture at SS), +151.7 ps shift | repaired layout, slack; release 1.1 run |
+| hold, every mode and corner | met | +0.9 ps (shift at FF, a port input), +5.0 ps func and capture at FF; release 1.1: +3.7 ps (shift at FF), +6.7 ps func and capture | repaired layout, slack; release 1.1 run |
+| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 170,629 synthesized (40,477 registers); release 1.1: 169,119 without buffers and ties | repaired layout, synthesis; release 1.1 run, size |
+| SLVT share | at most 35% | 7.0% (release 1.1: 7.1%) | repaired layout, `make checks` |
+| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 52.0% start; die 563.22 x 128.52 um, 72,385 um2 | repaired layout, `make checks` |
+| skew | at most 80 ps per domain | at most 61.4 ps (lclk) and 58.1 ps (fclk), every mode and corner | repaired layout, `make checks` |
+| insertion delay, pin to flop | at most 350 ps | func 293.0 / 296.3 ps, capture 328.2 / 330.8 ps; shift 421.0 / 425.9 ps at SS (open) | repaired layout, `make checks` |
+| clock slew | the SDC's 80 ps | at most 77.8 ps | repaired layout, `make checks` |
+| IR drop | at most 3% per rail | VDD 2.451%, VSS 2.405% at 262.3 mW (workload run, TT) | release 1.1 run (7c69acf), power and IR; not run on the repaired layout |
+| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.1 run (7c69acf), drc and lvs; not run on the repaired layout |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | repaired RTL, coverage |
+| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 100% of control (20 of 20) | repaired RTL, mutants |
+| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.1 run (7c69acf), gatesim; not run on the repaired layout |
+| scan shift | every chain | 16 chains, every bit | repaired layout, `make checks` |
 
 What is signed off: the sign-off command's whole run on release 1.1. The
 hand-off views (GDS, LEF, Liberty at SS, TT and FF written one corner a
 session, netlist, SPEF, flattened SDC of each mode, pin orders and the scan
-description) build from the layout with `make views`, and their own check
-passed in the release run. The integration notes give the chip team what
-it needs to place the block twice, with the clock figures of release 1.1.
+description) build from the layout with `make views`. The integration
+notes give the chip team what it needs to place the block twice, with the
+clock figures of release 1.1.
 
 What is not signed off, or open (each miss a row in `signoff/pending` with its figure):
 
-- the insertion delay in shift mode (row `clock_insertion`), 431.0 and
-  422.6 ps at SS, about 56 ps above its floor (record "Designed clock
-  distribution"). The specification's clock table gives tclk no insertion
-  limit, while the project's clock check holds shift to 350 ps;
-- the slack margins mode by mode (row `slack_margins`): the worst setup
-  (+48.9 ps) and the worst hold (+3.7 ps) are above release 1.0's (+21.4
-  and +2.7 ps), but 12 of the 18 mode and corner margins are smaller, most
-  by under 2 ps. Hold in func and capture at FF fell from +14.0 to +6.7 ps,
-  and shift setup from +315.1 to +299.2 ps at TT and from +397.6 to
-  +377.3 ps at FF;
-- review rows T2 and T3: the header credit window of 32 takes a mix of two
-  classes to about 6.4 dwords per cycle once both PHYs add 11 cycles, and
-  the held UpdateFC fields take a class streamed alone from about 0.82 to
-  0.67 TLPs per cycle beside long transmit TLPs (rows `receive_rate_window`
-  and `receive_rate_held_fc`);
-- mutant 3 (dll_rx_queue skid region, row `mutant_3`) survives. It inverts the region hold
-  for one lane alone, which no run reaches, and is argued unreachable
-  without a proof. Mutants 15, 22, 23 and 112 survive as unreachable through
-  the ports by any input that the specification allows, also without a
-  proof. The mutants check passes with them, so they have no row.
+- the repaired layout (row `repaired_layout`): the whole `make signoff`
+  has not run on it, so it is not a release;
+- the rates of the requirements, measured at the ports by the rate bench
+  against a partner built like this block (record "Rate bench"): minimum
+  reads alone on transmit at 1.12 dwords per cycle (row
+  `transmit_rate_reads`), a two-class mix at 7.29 and 16-byte posted writes
+  at 6.99 on receive (rows `receive_rate_two_classes` and
+  `receive_rate_posted_writes`), against 8. Both PHYs' latency lowers the
+  receive figures further;
+- an Ack beside back-to-back TLPs (row `ack_behind_tlps`) leaves up to 28
+  cycles plus the coalescing timer after the TLP's last symbol, against 18
+  plus the timer on an idle link, because a DLLP cannot enter a TLP;
+- review row T3 (row `receive_rate_held_fc`): the held UpdateFC fields take
+  a class streamed alone to about 0.67 TLPs per cycle beside long transmit
+  TLPs, by the review's arithmetic;
+- the insertion delay in shift mode (row `clock_insertion`), 421.0 and
+  425.9 ps at SS on the repaired layout (431.0 and 422.6 ps on release
+  1.1), about 50 ps above its floor (record "Designed clock distribution").
+  The specification's clock table gives tclk no insertion limit, while the
+  project's clock check holds shift to 350 ps;
+- the slack margins mode by mode of release 1.1 (row `slack_margins`);
+- mutant 3 (dll_rx_queue skid region, row `mutant_3`) survives. It inverts
+  the region hold for one lane alone, which no run reaches, and is argued
+  unreachable without a proof. Mutants 15, 22 and 23 survive as
+  unreachable through the ports by any input that the specification
+  allows, also without a proof. The mutants check passes with them, so they
+  have no row. Mutants 105 and 111 of the sequence check's link order,
+  which survived the first run on the repaired RTL, are caught by new
+  phases of the errors run.
 
 The known limits are in the specification's Known limits section and in the
 integration notes.
 
 ## RTL freeze
 
-The RTL was frozen at commit 93ccd6d and is now frozen at commit 9469f1a,
-the last change to `rtl/`. Each change after the first freeze has its own
-commit and reason:
+The RTL was frozen at commit 93ccd6d, then at commit 9469f1a (releases 1.0
+and 1.1), and is now frozen at commit 7c4a843, the last change to `rtl/`.
+Each change after the first freeze has its own commit and reason:
 
 | commit | change | reason |
 |---|---|---|
@@ -118,6 +133,15 @@ commit and reason:
 | 3e62a16 | freed header credits are held back while the staging pool is in use | review row S7: a one-class stream of minimum TLPs within the block's credits filled the pool and was Nak'd |
 | 8d4dd0e | the link restarts after a reset only once pipe_link_up has fallen and risen again | the reset itself counted as a low sample, so the link restarted although the PHY never dropped it |
 | 9469f1a | every array read of dll_tx_np_park and dll_tx_packer stays in range | the equivalence job needed unknown reference values taken as don't care |
+| 3b3ff2f | the receive store keeps exactly Length dwords of payload | a TLP with a digest shifted the next TLP of its class by one unit, and returned one data credit too many |
+| 29e375b | every receive unit write is bounded by its region's free units | a TLP whose END was lost wrote idle blocks over committed data |
+| 074c6b7 | DL_Inactive is held for 32 cycles from its entry | a short link loss restarted the link before the framer, replay buffer and receive side had flushed, and hung the replay |
+| 9147b6c | every class gets an UpdateFC at least every 32,768 cycles | UpdateFCs lost on the link were never sent again |
+| e32df68 | a waiting DLLP goes right after the next TLP end | Acks and UpdateFCs waited behind TLPs packed into shared blocks |
+| 53008dc | replay_active rises in a Nak's rewind cycle | the TLP granted in that cycle was neither sent nor replayed |
+| 9be5ca8 | a Nak in the last cycle of a replay read starts the next replay | that Nak was lost |
+| 09b1037 | a receive block's Nak and NAK_SCHEDULED follow link order | a TLP ahead followed by the expected TLP in one block drew a second Nak |
+| 3e9decd, 7c4a843 | a locked read is non-posted in both decodes and in the ingress count | MRdLk went as posted and took posted credit |
 
 From here on an RTL change needs a reason from a report, a review or a
 failing test. At the fixed height, 52% starting utilization gives a core of
