@@ -117,6 +117,14 @@ last report after the ECO rounds read::
   final: 0 wiring faults
   final: every endpoint is timed
 
+.. image:: repaired_routed.png
+   :width: 100%
+
+The picture is the routed layout of the repaired RTL (``make picture``,
+reduced to 64 colours): macros, cells and every routing layer, with the
+receive queues at the west end and the replay banks along the north edge
+at the east end, as in release 1.1.
+
 The sign-off command then ran its slack and electrical checks on that
 layout (``--only slack,electrical,clocks``, its own output folder)::
 
