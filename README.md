@@ -43,7 +43,9 @@ END, digests, short link losses, lost UpdateFCs, DLLPs starved behind
 back-to-back TLPs and two replay races (record "RTL repairs after release
 1.1"). Each fault has a phase in the testbench that fails on the old RTL
 and passes now. `make final` lays the repaired RTL out with the flow of
-release 1.1 unchanged. **That layout is not signed off**: its whole `make
+release 1.1 unchanged. Release 1.1 had no ECO script or patch of its own
+layout: its ECO rounds are stages of the flow, which run on the repaired
+layout as they ran on release 1.1. **That layout is not signed off**: its whole `make
 signoff` has not run. The sign-off command's lock, design, bench, coverage
 and mutants checks pass on it, and so do its slack and electrical checks
 (figures below), and `make checks` passes except for the same shift
