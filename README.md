@@ -33,8 +33,8 @@ clone of that commit, ended **SIGNOFF PASS** (28 checks passed; frozen,
 antenna, rebuilt, levels, faults and record had nothing to judge), every
 mode at SS, TT and FF, in 4 h 25 min (record "Release run of release 1.1"
 in [runs](runs/README.rst)). Its project checks passed except for the
-insertion delay in shift mode (431.0 / 422.6 ps at SS). `git checkout
-7c69acf` and `make final` still build it byte for byte.
+insertion delay in shift mode (431.0 / 422.6 ps at SS). `make final` at
+that commit gave its layout byte for byte three times.
 
 Main now holds the repaired RTL, frozen again at commit 7c4a843 (section
 RTL freeze): nine faults that simulation at the ports found in the RTL of
@@ -45,20 +45,26 @@ back-to-back TLPs and two replay races (record "RTL repairs after release
 and passes now. `make final` lays the repaired RTL out with the flow of
 release 1.1 unchanged. Release 1.1 had no ECO script or patch of its own
 layout: its ECO rounds are stages of the flow, which run on the repaired
-layout as they ran on release 1.1. **That layout is not signed off**: its whole `make
-signoff` has not run. The sign-off command's lock, design, bench, coverage
-and mutants checks pass on it, and so do its slack and electrical checks
-(figures below), and `make checks` passes except for the same shift
-insertion miss and the scan description, which was then regenerated. The
-rest of the sign-off (gate-level tests, equivalence, power, IR, DRC, LVS
-and the constraint audits) has not run on the repaired layout (row
+layout as they ran on release 1.1.
+
+**The repaired layout is not signed off**: its whole `make signoff` has
+not run. On the repaired RTL the sign-off command's lock, design, bench,
+coverage and mutants checks pass. On the repaired layout its slack and
+electrical checks pass (figures below), and `make checks` passes except
+for the same shift insertion miss and the scan description, which was then
+regenerated. CI proved the placed netlist equal to the RTL and passed the
+early sign-off run on the placed layout. The clocks check, gate-level
+tests, the sign-off command's equivalence, power, IR, DRC, LVS and the
+constraint audits of the routed layout have not been judged (row
 `repaired_layout` in `signoff/pending`).
 
 The design is one level, so its flat timing is the sign-off command's own.
-Each row below names the run of its figure: "repaired layout" is `make
-final` on the RTL and flow of commit 7c4a843 with the sign-off command's checks named in
-the row and `make checks`, "release 1.1 run" is the whole `make signoff`
-of release 1.1, and "rate bench" is `make rates` on the RTL of 7c4a843.
+Each row below names the run of its figure: "repaired RTL" is the sign-off
+command's bench, coverage and mutants checks on the RTL of 7c4a843 with
+the testbench of commit 0bf87a4, "repaired layout" is `make final` on the RTL
+and flow of commit 7c4a843 with the sign-off command's check named in the
+row or `make checks`, "rate bench" is `make rates` on the RTL of 7c4a843,
+and "release 1.1 run" is the whole `make signoff` of release 1.1.
 
 | target | specification | measured | run |
 |---|---|---|---|
