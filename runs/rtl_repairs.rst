@@ -167,5 +167,6 @@ and the whole ``make signoff``. CI on a clean clone of commit 2d8f5b4
 (``.ci/run``, ``make ci`` 2,095 s) proved the placed netlist equal to the
 RTL with the equivalence checker, and its early sign-off run on the placed
 layout passed sdc (31 of 31), constrained (26 of 26), exceptions (3 of 3)
-and placement. The clocks check of the partial run had not ended when the
-session's work landed, so it is not judged here.
+and placement. CI on a clean clone of commit 2850224 passed the same way
+(``make ci`` 1,605 s). The clocks check of the partial run had not ended
+when this record was written, so it is not judged here.
