@@ -43,6 +43,7 @@ release 1.1 (7c69acf)      whole sign-off       +48.9         0                +
 rates (9469f1a)            rate bench           --            --               --         --        --       --
 RTL repairs (7c4a843)      bench, sign-off      --            --               --         --        --       --
 repaired layout (7c4a843)  GDS, sign-off parts  +94.5         0                +0.9       0         0 / --   --
+repaired, whole sign-off   sign-off, not ended  +94.5         0                +0.9       0         0 / 0    --
 =========================  ===================  ============  ===============  =========  ========  =======  ==========
 
 The records below say what each run decided. ``signoff.csv`` holds the
@@ -73,3 +74,4 @@ generates it, and the record check of every later whole run compares with it.
    release_1_1
    rates
    rtl_repairs
+   repaired_signoff

@@ -47,15 +47,16 @@ release 1.1 unchanged. Release 1.1 had no ECO script or patch of its own
 layout: its ECO rounds are stages of the flow, which run on the repaired
 layout as they ran on release 1.1.
 
-**The repaired layout is not signed off**: its whole `make signoff` has
-not run. On the repaired RTL the sign-off command's lock, design, bench,
-coverage and mutants checks pass. On the repaired layout its slack and
-electrical checks pass (figures below), and `make checks` passes except
-for the same shift insertion miss and the scan description, which was then
-regenerated. CI proved the placed netlist equal to the RTL and passed the
-early sign-off run on the placed layout. The clocks check, gate-level
-tests, the sign-off command's equivalence, power, IR, DRC, LVS and the
-constraint audits of the routed layout have not been judged (row
+**The repaired layout is not signed off.** Its whole `make signoff` ran
+in a clean clone of commit 7e0b2c9, which rebuilt the layout byte for
+byte. Its clocks check failed on the skew of the fclk port registers,
+47.1 ps at SS against 41.65 ps, in func and capture at every corner, and
+the run had not ended when the session ended it (record "Whole sign-off of
+the repaired layout"). The other checks that had ended passed: lock, size,
+design, structure, bench, coverage, equiv, rtl, mutants, gatesim, drc,
+placement, parasitics, electrical, slack, corners, lvs, crossings, power,
+exceptions, constrained, sdc and grid. Not judged on this layout: routing,
+macros, ir, goals and record, and `make checks` in that clone (row
 `repaired_layout` in `signoff/pending`).
 
 The design is one level, so its flat timing is the sign-off command's own.
@@ -80,11 +81,11 @@ and "release 1.1 run" is the whole `make signoff` of release 1.1.
 | skew | at most 80 ps per domain | at most 61.4 ps (lclk) and 58.1 ps (fclk), every mode and corner | repaired layout, `make checks` |
 | insertion delay, pin to flop | at most 350 ps | func 293.0 / 296.3 ps, capture 328.2 / 330.8 ps; shift 421.0 / 425.9 ps at SS (open) | repaired layout, `make checks` |
 | clock slew | the SDC's 80 ps | at most 77.8 ps | repaired layout, `make checks` |
-| IR drop | at most 3% per rail | VDD 2.451%, VSS 2.405% at 262.3 mW (workload run, TT) | release 1.1 run (7c69acf), power and IR; not run on the repaired layout |
-| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.1 run (7c69acf), drc and lvs; not run on the repaired layout |
+| IR drop | at most 3% per rail | VDD 2.451%, VSS 2.405% at 262.3 mW (workload run, TT) | release 1.1 run (7c69acf), power and IR; power passes in the repaired layout's whole sign-off run, IR did not end |
+| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.1 run (7c69acf), drc and lvs; both pass in the repaired layout's whole sign-off run |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | repaired RTL, coverage |
 | mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 100% of control (20 of 20) | repaired RTL, mutants |
-| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.1 run (7c69acf), gatesim; not run on the repaired layout |
+| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.1 run (7c69acf), gatesim; 24 of 24 in the repaired layout's whole sign-off run |
 | scan shift | every chain | 16 chains, every bit | repaired layout, `make checks` |
 
 What is signed off: the sign-off command's whole run on release 1.1. The
@@ -96,8 +97,9 @@ clock figures of release 1.1.
 
 What is not signed off, or open (each miss a row in `signoff/pending` with its figure):
 
-- the repaired layout (row `repaired_layout`): the whole `make signoff`
-  has not run on it, so it is not a release;
+- the repaired layout (row `repaired_layout`): its whole `make signoff`
+  failed the clocks check on fclk port register skew (47.1 ps against
+  41.65 ps) and did not end, so it is not a release;
 - the rates of the requirements, measured at the ports by the rate bench
   against a partner built like this block (record "Rate bench"): minimum
   reads alone on transmit at 1.12 dwords per cycle (row
