@@ -24,7 +24,8 @@ wrote no ``runs/signoff.csv``. The checks that had ended::
   PASS  mutants      2 of 2      PASS  crossings    14 of 14
   PASS  power        5 of 5      PASS  exceptions   3 of 3
   PASS  constrained  26 of 26    PASS  sdc          31 of 31
-  PASS  grid         7 of 7      FAIL  clocks       15 of 21
+  PASS  grid         7 of 7      PASS  macros       15 of 15
+  FAIL  clocks       15 of 21
 
 The clocks check fails on the skew of the fclk port registers in func and
 capture::
@@ -41,7 +42,7 @@ register on the fclk tree, 47 ps ahead of the mean of the 802 port
 registers at SS, sets the figure. Release 1.1 passed this item on the old
 placement. The cause in the clock tree has not been read yet, and no fix
 was tried. The layout is therefore not signed off whatever the checks that
-had not ended (routing, macros, ir, goals, record) would have given, and
+had not ended (routing, ir, goals, record) would have given, and
 ``make checks`` did not run in this clone.
 
 Slack by mode and corner, read from the slack check's path reports of this

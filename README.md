@@ -55,8 +55,8 @@ the run had not ended when the session ended it (record "Whole sign-off of
 the repaired layout"). The other checks that had ended passed: lock, size,
 design, structure, bench, coverage, equiv, rtl, mutants, gatesim, drc,
 placement, parasitics, electrical, slack, corners, lvs, crossings, power,
-exceptions, constrained, sdc and grid. Not judged on this layout: routing,
-macros, ir, goals and record, and `make checks` in that clone (row
+exceptions, constrained, sdc, grid and macros. Not judged on this layout:
+routing, ir, goals and record, and `make checks` in that clone (row
 `repaired_layout` in `signoff/pending`).
 
 The design is one level, so its flat timing is the sign-off command's own.
