@@ -65,7 +65,10 @@ command's bench, coverage and mutants checks on the RTL of 7c4a843 with
 the testbench of commit 0bf87a4, "repaired layout" is `make final` on the RTL
 and flow of commit 7c4a843 with the sign-off command's check named in the
 row or `make checks`, "rate bench" is `make rates` on the RTL of 7c4a843,
-and "release 1.1 run" is the whole `make signoff` of release 1.1.
+"release 1.1 run" is the whole `make signoff` of release 1.1 (commit
+7c69acf), and "repaired whole run" is the `make signoff` of commit 7e0b2c9
+that the session ended before its verdict (record "Whole sign-off of the
+repaired layout").
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -80,12 +83,13 @@ and "release 1.1 run" is the whole `make signoff` of release 1.1.
 | outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 52.0% start; die 563.22 x 128.52 um, 72,385 um2 | repaired layout, `make checks` |
 | skew | at most 80 ps per domain | at most 61.4 ps (lclk) and 58.1 ps (fclk), every mode and corner | repaired layout, `make checks` |
 | insertion delay, pin to flop | at most 350 ps | func 293.0 / 296.3 ps, capture 328.2 / 330.8 ps; shift 421.0 / 425.9 ps at SS (open) | repaired layout, `make checks` |
+| fclk port register skew | at most 5% of the period (41.65 ps) | 47.1 ps at SS, 43.2 at TT, 41.9 at FF, func and capture (miss; release 1.1 passed) | repaired whole run, clocks |
 | clock slew | the SDC's 80 ps | at most 77.8 ps | repaired layout, `make checks` |
-| IR drop | at most 3% per rail | VDD 2.451%, VSS 2.405% at 262.3 mW (workload run, TT) | release 1.1 run (7c69acf), power and IR; power passes in the repaired layout's whole sign-off run, IR did not end |
-| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.1 run (7c69acf), drc and lvs; both pass in the repaired layout's whole sign-off run |
+| IR drop | at most 3% per rail | VDD 2.451%, VSS 2.405% at 262.3 mW (workload run, TT) | release 1.1 run (7c69acf), power and IR; power passes in the repaired whole run, IR did not end |
+| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.1 run (7c69acf), drc and lvs; both pass in the repaired whole run |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | repaired RTL, coverage |
 | mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 100% of control (20 of 20) | repaired RTL, mutants |
-| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.1 run (7c69acf), gatesim; 24 of 24 in the repaired layout's whole sign-off run |
+| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.1 run (7c69acf), gatesim; 24 of 24 in the repaired whole run |
 | scan shift | every chain | 16 chains, every bit | repaired layout, `make checks` |
 
 What is signed off: the sign-off command's whole run on release 1.1. The
