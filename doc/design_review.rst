@@ -213,11 +213,11 @@ hold-back only, without the specification or the RTL.
        since link up stays counted as a held credit. After 32 of them the
        32-credit rule can return no posted credit, and posted credits come
        back only when the staging pool is empty. A posted stream of minimum
-       TLPs then runs in bursts of 64 with a gap of about 63 cycles, which is
-       about 0.62 TLPs per cycle instead of 0.82. Completions with relaxed
-       ordering may pass the waiting posted writes, and a stream of them at
-       0.5 per cycle keeps the pool from emptying, so no posted credit is
-       returned for as long as it lasts.
+       TLPs then runs in bursts of 64 with a gap of about 63 cycles, well
+       under the 0.78 TLPs per cycle of a class streamed alone. Completions
+       with relaxed ordering may pass the waiting posted writes, and a stream
+       of them at 0.5 per cycle keeps the pool from emptying, so no posted
+       credit is returned for as long as it lasts.
      - serious
      - Not a fault of the RTL as built, so nothing was changed. The rule in
        ``dll_rx_queue`` never compares returns with writes. It holds at most
@@ -255,9 +255,11 @@ hold-back only, without the specification or the RTL.
        ``fc_taken``, because a DLLP goes out only between two TLPs. A header
        credit freed just after the request then goes out with the next
        UpdateFC, up to about 18 cycles later instead of 9. On average this
-       adds one wait of about 9 cycles to the header credit loop, so a loop
-       of 39 cycles becomes about 48, and with the window of 32 a class
-       streamed alone falls from about 0.82 to 0.67 TLPs per cycle.
+       adds one wait of about 9 cycles to the header credit loop. The rate
+       bench measures that loop at about 41 cycles for a class streamed
+       alone (16-byte posted writes at 0.777 TLPs per cycle), so it becomes
+       about 50, and with the window of 32 such a class falls from about
+       0.78 to 0.64 TLPs per cycle.
      - moderate
      - Open. Refreshing the waiting fields and recording as sent those of
        the load cycle, one cycle before ``fc_taken``, costs about 20

@@ -443,9 +443,10 @@ limits below apply to the block as built.
   with the block's netlist and SPEF, before tape-out.
 * The macros have typical-only views, so the Liberty views, the power and
   every macro timing figure are estimates.
-* A sustained stream of minimum TLPs of one class alone runs at about 0.73
-  to 0.78 TLPs per cycle against a partner built like this block, because
-  freed header credits are held back while the staging pool is in use.
+* A sustained stream of minimum TLPs of one class alone runs at about 0.78
+  TLPs per cycle against a partner built like this block with no PHY
+  latency, because freed header credits are held back while the staging pool
+  is in use. Both PHYs' latency lowers it further.
 * Review row T2 is open. Against a partner built like this block and with no
   PHY latency (rate bench, ``make rates``, on the RTL of commit 7c4a843), a
   mix of two classes of minimum TLPs runs at 7.29 dwords per
@@ -454,8 +455,8 @@ limits below apply to the block as built.
   8.0.
 * Review row T3 is open. While the block transmits TLPs of 256-byte
   payloads back to back, an UpdateFC can wait about 9 cycles, and a class
-  streamed alone then falls to about 0.67 TLPs per cycle (arithmetic in the
-  review table, not a bench run).
+  streamed alone then falls from about 0.78 to about 0.64 TLPs per cycle
+  (arithmetic in the review table, not a bench run).
 * A stream of minimum reads alone runs at 1.12 framed dwords per cycle
   (about one read every 4.5 cycles, same rate bench), against the 8 that back-to-back minimum
   TLPs are to keep, because of the non-posted reservation behind

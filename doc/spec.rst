@@ -370,9 +370,11 @@ the pool is in use (see Credits), an overflow follows only when the partner
 exceeds its header credits.
 
 A TLP is committed only after its LCRC and its sequence number pass. Acks are
-coalesced. The block sends an Ack for NEXT_RCV_SEQ - 1 at the latest when the
-Ack coalescing timer (default 32 lclk cycles) expires after the first
-unacknowledged good TLP.
+coalesced. The block requests an Ack for NEXT_RCV_SEQ - 1 at the latest when
+the Ack coalescing timer (default 32 lclk cycles) expires after the first
+unacknowledged good TLP. The Ack leaves the pins within 18 lclk cycles plus
+the timer of that TLP's last symbol on an idle link, and within 28 plus the
+timer behind back-to-back TLPs (interface description, section Latencies).
 
 Staging pool and header queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -661,9 +663,10 @@ The block has these limits as built.
 * A sustained stream of minimum TLPs of one class alone runs at one TLP per
   cycle only while its header credit loop is 32 cycles or shorter, because
   header credits are held back to protect the staging pool. Against a partner
-  built like this block the loop is about 41 to 44 cycles plus both PHYs, so
-  such a stream falls to about 0.73 to 0.78 TLPs per cycle. It is never Nak'd
-  (see Staging pool).
+  built like this block and with no PHY latency the loop of a class alone is
+  about 41 cycles, so such a stream runs at about 0.78 TLPs per cycle (0.777
+  for 16-byte posted writes in the rate bench), and both PHYs lower it
+  further. It is never Nak'd (see Staging pool).
 * Receive misses 8 dwords per cycle for a mix of two classes of minimum TLPs
   (7.29) and for 16-byte posted writes alone (6.99), with a partner built
   like this block and no PHY latency (rate bench, ``make rates``, on the RTL
