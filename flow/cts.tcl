@@ -273,12 +273,103 @@ set_propagated_clock [all_clocks]
 scan_order_by_leaf $block $scan_chain_count
 estimate_parasitics -placement
 
-# Find the mean register arrival of each domain at the slow corner
 proc late_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {$value eq "" || $value > 1e6} { return "" }
   return $value
 }
+
+# Find each domain's port registers, those on paths from or to its ports,
+# as their clock pins
+proc register_clock_pin {pin} {
+  if {[$pin is_top_level_port]} { return "" }
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $other is_register_clock]} { return $other }
+  }
+  return ""
+}
+
+proc port_registers {patterns} {
+  set ports [get_ports $patterns]
+  set inputs [lmap port $ports { expr {[get_property $port direction] eq "input" ? $port : [continue]} }]
+  set outputs [lmap port $ports { expr {[get_property $port direction] eq "output" ? $port : [continue]} }]
+  set ends [concat [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] \
+    [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 10000 -unique_paths_to_endpoint]]
+  set registers [dict create]
+  foreach end $ends {
+    foreach side {endpoint startpoint} {
+      set pin [register_clock_pin [get_property $end $side]]
+      if {$pin ne ""} { dict set registers [get_full_name $pin] $pin }
+    }
+  }
+  return [dict values $registers]
+}
+
+# Group a domain's port registers by the leaf buffer or gate copy that
+# clocks them, as {driver {arrival ...}}, and give their mean arrival
+proc port_leaves {domain registers} {
+  set leaves [dict create]
+  set sum 0.0
+  set count 0
+  foreach pin $registers {
+    set arrival [late_arrival $pin]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+    set term [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    foreach other [[$term getNet] getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [[$other getInst] getName]
+      if {[string match "*${domain}_tap_*" $driver]} { dict lappend leaves $driver $arrival }
+    }
+  }
+  if {!$count} { error "cts: $domain has no timed port register" }
+  return [list $leaves [expr {$sum / $count}] $count]
+}
+
+# Delay the leaves whose port registers arrive early. Each port register
+# must stand within 5% of the period of the mean of its domain's port
+# registers, and a lightly loaded leaf or gate copy (a column of a few
+# registers, or a gate's last small cluster) switched 47 ps ahead of that
+# mean at SS. Each round puts one more buffer ahead of every leaf still
+# early by more than the margin, and the estimate is taken again.
+set port_buffer_count 0
+foreach {domain patterns} $clock_port_patterns {
+  set registers [port_registers $patterns]
+  set period [get_property [get_clocks $domain] period]
+  for {set round 0} {$round < $clock_port_rounds} {incr round} {
+    lassign [port_leaves $domain $registers] leaves mean count
+    set early {}
+    set earliest 0.0
+    dict for {leaf arrivals} $leaves {
+      set lead [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]
+      set earliest [expr {max($earliest, $lead)}]
+      if {$lead > $clock_port_margin * $period} {
+        lappend early $leaf
+        puts [format "cts: %s leads the %s port registers' mean by %.1f ps" $leaf $domain $lead]
+      }
+    }
+    puts [format "cts: %s port registers %d, mean %.1f ps, earliest %.1f ps ahead, %d leaves early by over %.1f ps" \
+      $domain $count $mean $earliest [llength $early] [expr {$clock_port_margin * $period}]]
+    if {![llength $early]} break
+    foreach leaf $early {
+      set inst [$block findInst $leaf]
+      set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+      set feed [$input getNet]
+      lassign [clock_place $inst] x y
+      set buffer [clock_cell $block $clock_port_buffer "${leaf}_port_$round" $feed $x $y]
+      $input disconnect
+      $input connect [[$buffer findITerm Y] getNet]
+      lappend tree_cells $buffer
+      incr port_buffer_count
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+puts "cts: $port_buffer_count buffers put ahead of early port register leaves"
+
+# Find the mean register arrival of each domain at the slow corner
 set mean_arrival [dict create]
 foreach clock {lclk fclk} {
   set sum 0.0

@@ -100,6 +100,14 @@ set clock_gate_copy ICGx5_ASAP7_75t_SL
 set clock_gate_size 12
 set clock_gate_weight 1
 
+# Port registers: each domain's ports by name, and the margin, as a share
+# of the period, that a leaf's earliest port register may stand ahead of
+# their mean at SS before it gets a buffer ahead of it. Sign-off allows 5%.
+set clock_port_patterns {lclk pipe_* fclk fab_*}
+set clock_port_margin 0.025
+set clock_port_buffer BUFx4f_ASAP7_75t_SL
+set clock_port_rounds 3
+
 # tclk runs about 280 um from its pin to the controllers
 set tclk_repeater BUFx24_ASAP7_75t_SL
 set tclk_repeater_reach 140
