@@ -922,6 +922,12 @@ built by the clock tree stage's script and not by a tree builder:
   for every 12 of them, and the copy is then the leaf of those registers.
   Gated and free registers therefore sit at the same depth: controller,
   root, trunk node, row buffer, tap, leaf.
+* A domain's port registers, those on paths from or to its ports (PIPE for
+  lclk, fabric for fclk), must each stand within 5% of the period of their
+  mean arrival. A leaf whose port registers lead that mean by more than
+  2.5% of the period at SS, in the tree stage's estimate, gets a buffer
+  ahead of it, round by round up to three. Such a leaf is a lightly loaded
+  one, whose edge comes early.
 * Each macro clock pin has a buffer beside it, fed from the trunk node, row
   buffer or tap whose edge comes closest to the mean register arrival less
   the pin's lead. Every pin starts at a lead of 40 ps. The lead then moves
