@@ -84,6 +84,7 @@ if {$corners eq "fast"} {
 repair_timing_routed $eco_rounds $eco_setup_margin $stage_hold_margin $platform/rcx_patterns.rules $eco_slew_margin
 set markers [route_finish]
 puts "$stage: $markers markers left"
+set markers [rework_route_markers $stage $markers $route_rework_rounds]
 if {$markers == 0} { recheck_route_markers $stage $recheck_margin }
 
 # Report the result on fresh parasitics

@@ -39,6 +39,7 @@ puts "route: saved $flow_dir/5_1_grt.odb"
 detailed_route -output_drc $flow_dir/5_route_drc.rpt -droute_end_iter $route_iterations
 set markers [route_finish]
 puts "route: $markers markers left after the detailed route"
+set markers [rework_route_markers route $markers $route_rework_rounds]
 if {$markers == 0} { recheck_route_markers route $recheck_margin }
 check_antennas
 

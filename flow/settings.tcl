@@ -136,6 +136,7 @@ set hold_margin 5
 set route_setup_margin 5
 set route_slew_margin 15
 set route_iterations 64
+set route_rework_rounds 2
 # Margin in um around the router's last markers, checked again once they are mended
 set recheck_margin 5.0
 

@@ -55,6 +55,34 @@ proc check_timed_endpoints {stage} {
   puts "$stage: every endpoint is timed"
 }
 
+# Route the nets at the router's last markers again: their wires are taken
+# out and routed anew around the rest, and the markers then mended. A knot
+# that the router's own rounds left was opened so.
+proc rework_route_markers {stage markers rounds} {
+  set block [ord::get_db_block]
+  for {set round 0} {$markers > 0 && $round < $rounds} {incr round} {
+    set nets [dict create]
+    set category [$block findMarkerCategory DRC]
+    foreach sub [concat $category [$category getMarkerCategories]] {
+      foreach marker [$sub getMarkers] {
+        foreach source [$marker getSources] {
+          if {[$source getTypeName] eq "dbNet"} { dict set nets [$source getName] $source }
+        }
+      }
+    }
+    if {![dict size $nets]} break
+    puts "$stage: routing [dict size $nets] nets at the markers again: [join [dict keys $nets] {, }]"
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -droute_end_iter $::route_iterations
+    set markers [route_finish]
+    puts "$stage: $markers markers left after routing them again"
+  }
+  return $markers
+}
+
 # Check the rules again around the router's last markers. They stay in the
 # database after the windows there are mended, so the check replaces them.
 proc recheck_route_markers {stage margin} {
