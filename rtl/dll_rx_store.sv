@@ -110,13 +110,19 @@ module dll_rx_store #(
   end
 
   // count the units that each TLP may still store
+  // A TLP that ends with fewer dwords than Length still takes every unit of its Length, because the
+  // egress reads that many. The units that no dword reached are padding and are left unwritten.
   logic [SLOTS-1:0][8:0] slot_need;
   logic [SLOTS-1:0][1:0] cut_units;
+  logic [SLOTS-1:0][8:0] slot_left;
+  logic [SLOTS-1:0][4:0] slot_pad;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_need[s] = 9'((11'(slot_length[s]) + 11'd3) >> 2);
       cut_units[s] = 2'(cut_valid[s][0]) + 2'(cut_valid[s][1]) + 2'(cut_valid[s][2]);
+      slot_left[s] = tlp_first[s] ? slot_need[s] : open_left;
+      slot_pad[s] = tlp_last[s] ? 5'(slot_left[s] - 9'(cut_units[s])) : 5'd0;
     end
   end
 
@@ -125,7 +131,7 @@ module dll_rx_store #(
       open_left <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (tlp_valid[s] && !tlp_last[s]) open_left <= (tlp_first[s] ? slot_need[s] : open_left) - 9'(cut_units[s]);
+        if (tlp_valid[s] && !tlp_last[s]) open_left <= slot_left[s] - 9'(cut_units[s]);
       end
     end
   end
@@ -139,6 +145,7 @@ module dll_rx_store #(
   logic [SLOTS-1:0][127:0] held_hdr;
   logic [SLOTS-1:0][2:0] held_unit_valid;
   logic [SLOTS-1:0][2:0][127:0] held_unit_data;
+  logic [SLOTS-1:0][4:0] held_pad;
   logic [SLOTS-1:0] held_fits;
   logic [SLOTS-1:0] slot_fits;
   logic held_abort;
@@ -151,6 +158,7 @@ module dll_rx_store #(
     held_cfg <= tlp_cfg;
     held_hdr <= tlp_hdr;
     held_unit_data <= cut_data;
+    held_pad <= slot_pad;
   end
 
   always_ff @(posedge clk) begin
@@ -220,21 +228,21 @@ module dll_rx_store #(
   // rank of every kept unit within its region, counted in parallel
   logic [UNITS-1:0] lane_keep;
   logic [UNITS-1:0][1:0] lane_region;
-  logic [UNITS-1:0][4:0] lane_rank;
-  logic [3:0][4:0] region_count;
-  logic [3:0][4:0] region_open_count;
+  logic [UNITS-1:0][5:0] lane_rank;
+  logic [3:0][5:0] region_count;
+  logic [3:0][5:0] region_open_count;
   logic [2:0] commit_region;
 
   // Units of one slot share its region and fate, so a rank is the slot's own offset plus the
-  // kept units of earlier slots in the region. The slot counts do not wait for the verdict.
+  // kept units and padding of earlier slots in the region. The slot counts do not wait for the verdict.
   logic [SLOTS-1:0] slot_kept;
-  logic [SLOTS-1:0][1:0] slot_units;
+  logic [SLOTS-1:0][5:0] slot_units;
   logic [UNITS-1:0][1:0] lane_offset;
 
   always_comb begin
     for (int t = 0; t < SLOTS; t++) begin
       slot_kept[t] = held_valid[t] & ~held_cfg[t] & held_fits[t] & ~ends_dropped[t];
-      slot_units[t] = 2'(held_unit_valid[t][0]) + 2'(held_unit_valid[t][1]) + 2'(held_unit_valid[t][2]);
+      slot_units[t] = 6'(held_unit_valid[t][0]) + 6'(held_unit_valid[t][1]) + 6'(held_unit_valid[t][2]) + 6'(held_pad[t]);
     end
     for (int l = 0; l < UNITS; l++) begin
       lane_keep[l] = keep_unit[l/3][l%3];
@@ -245,9 +253,9 @@ module dll_rx_store #(
       end
     end
     for (int l = 0; l < UNITS; l++) begin
-      lane_rank[l] = 5'(lane_offset[l]);
+      lane_rank[l] = 6'(lane_offset[l]);
       for (int t = 0; t < l / 3; t++) begin
-        if (slot_kept[t] && held_class[t] == held_class[l/3]) lane_rank[l] = lane_rank[l] + 5'(slot_units[t]);
+        if (slot_kept[t] && held_class[t] == held_class[l/3]) lane_rank[l] = lane_rank[l] + slot_units[t];
       end
     end
     for (int r = 0; r < 4; r++) begin
@@ -255,8 +263,8 @@ module dll_rx_store #(
       region_open_count[r] = '0;
       for (int t = 0; t < SLOTS; t++) begin
         if (slot_kept[t] && held_class[t] == 2'(r)) begin
-          region_count[r] = region_count[r] + 5'(slot_units[t]);
-          if (stays_open[t]) region_open_count[r] = region_open_count[r] + 5'(slot_units[t]);
+          region_count[r] = region_count[r] + slot_units[t];
+          if (stays_open[t]) region_open_count[r] = region_open_count[r] + slot_units[t];
         end
       end
     end
@@ -277,7 +285,7 @@ module dll_rx_store #(
     end
     for (int l = 0; l < UNITS; l++) begin
       logic [7:0] position;
-      position = region_wrap(lane_region[l], {1'b0, base[lane_region[l]]} + {4'd0, lane_rank[l]});
+      position = region_wrap(lane_region[l], {1'b0, base[lane_region[l]]} + {3'd0, lane_rank[l]});
       unit_valid[l] = lane_keep[l];
       unit_region[l] = lane_region[l];
       unit_half[l] = position[0];
@@ -285,9 +293,9 @@ module dll_rx_store #(
       unit_data[l] = held_unit_data[l/3][l%3];
     end
     for (int r = 0; r < 3; r++) begin
-      spec_next[r] = region_wrap(2'(r), {1'b0, base[r]} + {4'd0, region_count[r]});
+      spec_next[r] = region_wrap(2'(r), {1'b0, base[r]} + {3'd0, region_count[r]});
       if (commit_region[r]) begin
-        commit_next[r] = region_wrap(2'(r), {1'b0, base[r]} + {4'd0, region_count[r] - region_open_count[r]});
+        commit_next[r] = region_wrap(2'(r), {1'b0, base[r]} + {3'd0, region_count[r] - region_open_count[r]});
       end else begin
         commit_next[r] = commit_units[r];
       end
@@ -343,9 +351,9 @@ module dll_rx_store #(
   end
 
   // count the free units of each region for the next cycle's pieces
-  // The units of the commit stage count whether kept or not, and a TLP in this stage reserves every
-  // unit that its Length still allows. The room is therefore never overstated, and an open TLP
-  // needs no room in the cycles after its first piece.
+  // The units and padding of the commit stage count whether kept or not, and a TLP in this stage
+  // reserves every unit that its Length still allows. The room is therefore never overstated, and an
+  // open TLP needs no room in the cycles after its first piece.
   logic [2:0][7:0] region_room;
   logic [2:0][7:0] room_next;
 
@@ -375,25 +383,35 @@ module dll_rx_store #(
 
   // decide at its first piece whether a TLP fits its region
   // A TLP that ends in its first block goes to the sequence check in the same cycle, so its check
-  // is a short one on flops. Such a TLP holds at most 2 units (Length up to 8), and no earlier TLP
-  // of its block has payload. A longer TLP also counts the earlier starts of its block, and the
-  // verdict is held for its last piece.
+  // is a short one on flops. Such a TLP takes at most 2 units (Length up to 8), and only TLPs that
+  // also end in the block can start earlier in it, so it adds their units to its own. A longer TLP
+  // also counts the earlier starts of its block, and the verdict is held for its last piece. The
+  // egress counts a TLP's units in five bits, so a Length above 124 dwords never fits.
   logic [SLOTS-1:0] fits_now;
   logic [SLOTS-1:0] fits_whole;
+  logic [SLOTS-1:0][1:0] short_need;
   logic open_fits;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
+      short_need[s] = (slot_length[s] == 10'd0) ? 2'd0 : (slot_length[s] <= 10'd4) ? 2'd1 : 2'd2;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
       logic [10:0] earlier;
+      logic [3:0] earlier_short;
       logic [7:0] room;
       earlier = '0;
+      earlier_short = '0;
       for (int t = 0; t < s; t++) begin
-        if (tlp_valid[t] && tlp_first[t] && !tlp_cfg[t] && tlp_class[t] == tlp_class[s]) earlier = earlier + 11'(slot_need[t]);
+        if (tlp_valid[t] && tlp_first[t] && !tlp_cfg[t] && tlp_class[t] == tlp_class[s]) begin
+          earlier = earlier + 11'(slot_need[t]);
+          earlier_short = earlier_short + 4'(short_need[t]);
+        end
       end
       room = (tlp_class[s] == 2'd3) ? 8'd0 : region_room[tlp_class[s]];
-      fits_now[s] = tlp_cfg[s] || slot_length[s] == 10'd0 || (slot_length[s] <= 10'd4 && room != 8'd0)
-                    || (slot_length[s] <= 10'd8 && room >= 8'd2);
-      fits_whole[s] = tlp_cfg[s] || 11'(slot_need[s]) + earlier <= 11'(room);
+      fits_now[s] = tlp_cfg[s] || slot_length[s] == 10'd0
+                    || (slot_length[s] <= 10'd8 && 8'(earlier_short) + 8'(short_need[s]) <= room);
+      fits_whole[s] = tlp_cfg[s] || (slot_need[s] < 9'd32 && 11'(slot_need[s]) + earlier <= 11'(room));
       slot_fits[s] = tlp_first[s] ? (tlp_last[s] ? fits_now[s] : fits_whole[s]) : open_fits;
       tlp_fits[s] = !tlp_valid[s] || (tlp_first[s] ? fits_now[s] : open_fits);
     end
