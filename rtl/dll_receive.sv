@@ -66,7 +66,7 @@ module dll_receive #(
   logic tlp_framing;
   logic [SLOTS-1:0] tlp_accept;
   logic [SLOTS-1:0] tlp_fits;
-  logic [SLOTS-1:0] tlp_check_ok;
+  logic [SLOTS-1:0] tlp_expected;
 
   logic [1:0] staging_release;
   logic staging_empty;
@@ -143,9 +143,6 @@ module dll_receive #(
     .err_framing       (err_framing)
   );
 
-  // a TLP whose payload would not fit in its data region is judged like a bad LCRC
-  assign tlp_check_ok = tlp_lcrc_ok & tlp_fits;
-
   dll_rx_seq #(
     .MAX_STARTS      (MAX_STARTS),
     .STAGING_ENTRIES (STAGING_ENTRIES)
@@ -157,13 +154,15 @@ module dll_receive #(
     .tlp_valid       (tlp_valid),
     .tlp_last        (tlp_last),
     .tlp_seq         (tlp_seq),
-    .tlp_lcrc_ok     (tlp_check_ok),
+    .tlp_lcrc_ok     (tlp_lcrc_ok),
+    .tlp_fits        (tlp_fits),
     .tlp_cfg         (tlp_cfg),
     .tlp_framing     (tlp_framing),
     .staging_release (staging_release),
     .cfg_release     (cfg_release),
     .staging_empty   (staging_empty),
     .tlp_accept      (tlp_accept),
+    .tlp_expected    (tlp_expected),
     .ack_request     (ack_request),
     .nak_request     (nak_request),
     .ack_seq         (ack_seq),
@@ -191,6 +190,7 @@ module dll_receive #(
     .tlp_data          (tlp_data),
     .tlp_abort         (tlp_abort),
     .tlp_accept        (tlp_accept),
+    .tlp_expected      (tlp_expected),
     .tlp_fits          (tlp_fits),
     .staging_release   (staging_release),
     .cfg_release       (cfg_release),

@@ -13,6 +13,7 @@ module dll_rx_seq #(
   input  logic [SLOTS-1:0]       tlp_last,
   input  logic [SLOTS-1:0][11:0] tlp_seq,
   input  logic [SLOTS-1:0]       tlp_lcrc_ok,
+  input  logic [SLOTS-1:0]       tlp_fits,
   input  logic [SLOTS-1:0]       tlp_cfg,
   input  logic                   tlp_framing,
 
@@ -21,6 +22,7 @@ module dll_rx_seq #(
   output logic                   staging_empty,
 
   output logic [SLOTS-1:0]       tlp_accept,
+  output logic [SLOTS-1:0]       tlp_expected,
   output logic                   ack_request,
   output logic                   nak_request,
   output logic [11:0]            ack_seq,
@@ -86,6 +88,13 @@ module dll_rx_seq #(
     end
   end
 
+  // mark the TLPs whose sequence number can be accepted
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      tlp_expected[s] = |seq_match[s];
+    end
+  end
+
   always_comb begin
     logic [SLOTS:0] accepted_before;
     logic [SLOTS:0] staged_before;
@@ -109,8 +118,9 @@ module dll_rx_seq #(
       match = |(seq_match[s] & accepted_before[SLOTS-1:0]);
       behind = |(seq_behind[s] & accepted_before[SLOTS-1:0]);
       room = tlp_cfg[s] ? (!cfg_busy && !cfg_taken) : |(staging_room & staged_before[SLOTS-1:0]);
+      // a TLP without room in its data region is judged like a bad LCRC, but only if it is the expected one
       if (tlp_valid[s] && tlp_last[s] && active) begin
-        if (!tlp_lcrc_ok[s]) begin
+        if (!tlp_lcrc_ok[s] || (match && !tlp_fits[s])) begin
           any_lcrc = 1'b1;
         end else if (match && room) begin
           accept[s] = 1'b1;

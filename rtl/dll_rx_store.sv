@@ -21,6 +21,7 @@ module dll_rx_store #(
   input  logic [7:0][31:0]        tlp_data,
   input  logic                    tlp_abort,
   input  logic [SLOTS-1:0]        tlp_accept,
+  input  logic [SLOTS-1:0]        tlp_expected,
   output logic [SLOTS-1:0]        tlp_fits,
 
   output logic [1:0]              staging_release,
@@ -148,6 +149,7 @@ module dll_rx_store #(
   logic [SLOTS-1:0][4:0] held_pad;
   logic [SLOTS-1:0] held_fits;
   logic [SLOTS-1:0] slot_fits;
+  logic open_fits;
   logic held_abort;
 
   always_ff @(posedge clk) begin
@@ -351,9 +353,11 @@ module dll_rx_store #(
   end
 
   // count the free units of each region for the next cycle's pieces
-  // The units and padding of the commit stage count whether kept or not, and a TLP in this stage
-  // reserves every unit that its Length still allows. The room is therefore never overstated, and an
-  // open TLP needs no room in the cycles after its first piece.
+  // A TLP in this stage reserves every unit that its Length still allows, and the units and padding of
+  // the commit stage count whether kept or not. The room is therefore never overstated, and an open
+  // TLP needs no room in the cycles after its first piece. A TLP refused at its first piece takes no
+  // room, because its units are never written. A duplicate is refused there so that it cannot crowd
+  // out a new TLP right behind it, since the partner spent no credit on it.
   logic [2:0][7:0] region_room;
   logic [2:0][7:0] room_next;
 
@@ -363,8 +367,8 @@ module dll_rx_store #(
       logic [7:0] free;
       taken = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (held_valid[s] && !held_cfg[s] && held_class[s] == 2'(r)) taken = taken + 11'(slot_units[s]);
-        if (tlp_valid[s] && !tlp_cfg[s] && tlp_class[s] == 2'(r)) begin
+        if (held_valid[s] && held_fits[s] && !held_cfg[s] && held_class[s] == 2'(r)) taken = taken + 11'(slot_units[s]);
+        if (tlp_valid[s] && (tlp_first[s] ? tlp_expected[s] : open_fits) && !tlp_cfg[s] && tlp_class[s] == 2'(r)) begin
           taken = taken + 11'(tlp_first[s] ? slot_need[s] : open_left);
         end
       end
@@ -386,11 +390,12 @@ module dll_rx_store #(
   // is a short one on flops. Such a TLP takes at most 2 units (Length up to 8), and only TLPs that
   // also end in the block can start earlier in it, so it adds their units to its own. A longer TLP
   // also counts the earlier starts of its block, and the verdict is held for its last piece. The
-  // egress counts a TLP's units in five bits, so a Length above 124 dwords never fits.
+  // egress counts a TLP's units in five bits, so a Length above 124 dwords never fits. A TLP whose
+  // sequence number cannot be accepted never fits either, and the sequence check ignores the verdict
+  // for it.
   logic [SLOTS-1:0] fits_now;
   logic [SLOTS-1:0] fits_whole;
   logic [SLOTS-1:0][1:0] short_need;
-  logic open_fits;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -403,7 +408,7 @@ module dll_rx_store #(
       earlier = '0;
       earlier_short = '0;
       for (int t = 0; t < s; t++) begin
-        if (tlp_valid[t] && tlp_first[t] && !tlp_cfg[t] && tlp_class[t] == tlp_class[s]) begin
+        if (tlp_valid[t] && tlp_first[t] && tlp_expected[t] && !tlp_cfg[t] && tlp_class[t] == tlp_class[s]) begin
           earlier = earlier + 11'(slot_need[t]);
           earlier_short = earlier_short + 4'(short_need[t]);
         end
@@ -412,8 +417,8 @@ module dll_rx_store #(
       fits_now[s] = tlp_cfg[s] || slot_length[s] == 10'd0
                     || (slot_length[s] <= 10'd8 && 8'(earlier_short) + 8'(short_need[s]) <= room);
       fits_whole[s] = tlp_cfg[s] || (slot_need[s] < 9'd32 && 11'(slot_need[s]) + earlier <= 11'(room));
-      slot_fits[s] = tlp_first[s] ? (tlp_last[s] ? fits_now[s] : fits_whole[s]) : open_fits;
-      tlp_fits[s] = !tlp_valid[s] || (tlp_first[s] ? fits_now[s] : open_fits);
+      slot_fits[s] = tlp_first[s] ? tlp_expected[s] && (tlp_last[s] ? fits_now[s] : fits_whole[s]) : open_fits;
+      tlp_fits[s] = !tlp_valid[s] || (tlp_first[s] ? tlp_expected[s] && fits_now[s] : open_fits);
     end
   end
 
