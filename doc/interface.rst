@@ -168,7 +168,9 @@ Receive stream format
   non-posted, 2 completion), and its payload, if it has one, starts at dword
   0 of segment i on ``fab_rx_data``. The payload continues contiguously into
   segment 1 and then the following beats from dword 0. It is exactly Length
-  dwords long. A TLP with TD set is delivered without its digest, and its
+  dwords long. A TLP that carried fewer payload dwords than Length on the
+  link is delivered with Length dwords, those it did not carry undefined.
+  A TLP with TD set is delivered without its digest, and its
   header keeps TD as sent. The block does not check the ECRC.
 * ``fab_rx_eop[i]`` means that a TLP ends in segment i, at dword
   ``fab_rx_eop_dw[2i+1:2i]`` of the segment. The dwords after it in the
@@ -226,7 +228,11 @@ Receive errors
 A TLP is committed only when its LCRC and sequence number pass and it finds
 room. No TLP, whatever its framing, writes into data units that hold a
 committed TLP not yet read, and a TLP writes at most the units that its
-Length gives. The table gives the outcome of every other case. Several errors of one
+Length gives. A committed TLP takes exactly those units, however many
+payload dwords it carried, so the TLPs of its class behind it reach the
+fabric unchanged. A duplicate or a TLP ahead of NEXT_RCV_SEQ takes no room,
+so it never refuses a TLP within the partner's credits behind it. The table
+gives the outcome of every other case. Several errors of one
 kind in one block count once. A TLP counts in the block that holds the dword
 two before its END.
 
