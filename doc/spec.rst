@@ -414,7 +414,9 @@ reached are skipped unwritten, and a digest or the blocks after a lost END
 are never written. The room check at a TLP's first piece counts only TLPs
 whose sequence number can be accepted, because the partner spends no credit
 on a duplicate or on a TLP ahead of NEXT_RCV_SEQ. A Length above 124 dwords,
-which the fclk side cannot count, never fits.
+which the fclk side cannot count, never fits. A Length field of 0, which
+means 1024 dwords in a TLP with data, is taken as no payload: such a TLP
+takes no unit and is delivered with its header alone.
 
 Gray pointers
 ~~~~~~~~~~~~~
@@ -992,7 +994,7 @@ basic       TLPs of every class and size both ways, with Acks and UpdateFCs
 rx_order    ordering at the fabric with class readies held low and released
 rx_stream   a burst of 64 minimum TLPs of one class with the fabric stalled and released, a partner beyond its posted header credit (Nak, overflow counter, every TLP delivered once), then 2,000 cycles of minimum TLPs of each class in turn and mixed with no Nak and no replay
 rx_data     payload streams at the link rate, exact data credit return, 32 bursts with lclk stepped one cycle at a time while fclk runs ahead on capture pulses, so that no unit is read before it is written, and TLPs that carry fewer payload dwords than their Length
-errors      bad LCRC, bad sequence, EDB, framing and DLLP CRC errors, staging overflow, link loss without reset, a new TLP right behind a duplicate at full data credits, and the counters
+errors      bad LCRC, bad sequence, EDB, framing and DLLP CRC errors, staging overflow, link loss without reset, a new TLP right behind a duplicate at full data credits, TLPs beyond the data credits or with a Length above 124 dwords, and the counters
 replay      Nak, replay timer, REPLAY_NUM rollover and ``pipe_retrain_req``, Ack and UpdateFC delay beside back-to-back 64-dword writes, TLPs granted as a Nak rewinds, and Naks at the end of a replay read
 config      configuration reads and writes during traffic, and credit return
 credits     credit gating, infinite credits, the non-posted park and ``fab_tx_np_ready``, and UpdateFCs lost on the link, which the periodic UpdateFC must make good within 45 us
