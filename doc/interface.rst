@@ -170,8 +170,8 @@ Receive stream format
   segment 1 and then the following beats from dword 0. It is exactly Length
   dwords long. A TLP that carried fewer payload dwords than Length on the
   link is delivered with Length dwords, those it did not carry undefined.
-  A TLP with data and a Length field of 0 (1024 dwords) is delivered with
-  its header alone.
+  What a TLP with data and a Length field of 0 (1024 dwords) delivers is
+  undefined, and it takes no payload space.
   A TLP with TD set is delivered without its digest, and its
   header keeps TD as sent. The block does not check the ECRC.
 * ``fab_rx_eop[i]`` means that a TLP ends in segment i, at dword

@@ -415,8 +415,8 @@ are never written. The room check at a TLP's first piece counts only TLPs
 whose sequence number can be accepted, because the partner spends no credit
 on a duplicate or on a TLP ahead of NEXT_RCV_SEQ. A Length above 124 dwords,
 which the fclk side cannot count, never fits. A Length field of 0, which
-means 1024 dwords in a TLP with data, is taken as no payload: such a TLP
-takes no unit and is delivered with its header alone.
+means 1024 dwords in a TLP with data, counts as no payload on both sides:
+such a TLP takes no unit and the fclk side reads none for it.
 
 Gray pointers
 ~~~~~~~~~~~~~
