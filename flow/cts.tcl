@@ -397,6 +397,20 @@ foreach inst [concat $tree_cells] {
   lappend feed_cells [list $inst [lmap c [get_property $output clocks] { get_name $c }] $arrival]
 }
 
+# Whether a row buffer or tap can drive one more load within its fanout.
+# A row buffer that fed its 10 taps and two macro feeds left its taps at
+# 88 ps of clock slew, over the SDC's 80.
+proc feed_has_room {inst} {
+  global clock_row_fanout clock_tap_fanout
+  set loads 0
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} { incr loads }
+  }
+  if {[string match "*_row_*" [$inst getName]]} { return [expr {$loads < $clock_row_fanout}] }
+  if {[string match "*_tap_*" [$inst getName]]} { return [expr {$loads < $clock_tap_fanout}] }
+  return 1
+}
+
 proc feed_macro_pin {term clock target index} {
   global feed_cells dbu block macro_feed_reach macro_buffer_delay macro_clock_buffer
   lassign [$term getAvgXY] found x y
@@ -404,7 +418,7 @@ proc feed_macro_pin {term clock target index} {
   set best_cost 1e12
   foreach entry $feed_cells {
     lassign $entry inst clocks arrival
-    if {$clock ni $clocks} continue
+    if {$clock ni $clocks || ![feed_has_room $inst]} continue
     lassign [$inst getLocation] ix iy
     set distance [expr {(abs($ix - $x) + abs($iy - $y)) / double($dbu)}]
     set repeaters [expr {max(int(ceil($distance / $macro_feed_reach)), 1)}]
