@@ -940,7 +940,8 @@ built by the clock tree stage's script and not by a tree builder:
   one, whose edge comes early.
 * Each macro clock pin has a buffer beside it, fed from the trunk node, row
   buffer or tap whose edge comes closest to the mean register arrival less
-  the pin's lead. Every pin starts at a lead of 40 ps. The lead then moves
+  the pin's lead, among those with room for one more load within their
+  fanout. Every pin starts at a lead of 40 ps. The lead then moves
   by what the worst hold slack of the inputs that the pin clocks lacks of
   15 ps, within their setup slack and at most 90 ps.
 * tclk runs from its west pin on one line of repeaters, 140 um apart, on
