@@ -2,6 +2,11 @@
 include = "signoff/sokolov_dll.limits.toml"
 design = "design.json"
 
+# Triple every time-out. The timing audits at SS take about an hour each,
+# and three of them side by side, beside other work on the machine, passed
+# the 60 minutes allowed and ended the clocks check.
+patience = 3
+
 # The flow's folder; -D flow=NAME judges another build of the block
 [vars]
 flow = "flow"
