@@ -995,7 +995,7 @@ basic       TLPs of every class and size both ways, with Acks and UpdateFCs
 rx_order    ordering at the fabric with class readies held low and released
 rx_stream   a burst of 64 minimum TLPs of one class with the fabric stalled and released, a partner beyond its posted header credit (Nak, overflow counter, every TLP delivered once), then 2,000 cycles of minimum TLPs of each class in turn and mixed with no Nak and no replay
 rx_data     payload streams at the link rate, exact data credit return, 32 bursts with lclk stepped one cycle at a time while fclk runs ahead on capture pulses, so that no unit is read before it is written, and TLPs that carry fewer payload dwords than their Length
-errors      bad LCRC, bad sequence, EDB, framing and DLLP CRC errors, staging overflow, link loss without reset, a new TLP right behind a duplicate at full data credits, TLPs beyond the data credits or with a Length above 124 dwords, and the counters
+errors      bad LCRC, bad sequence, EDB, framing and DLLP CRC errors, staging overflow, link loss without reset, a new TLP right behind a duplicate at full data credits, TLPs beyond the data credits or with a Length above 124 dwords, one that finds no room as the second end of a block, and the counters
 replay      Nak, replay timer, REPLAY_NUM rollover and ``pipe_retrain_req``, Ack and UpdateFC delay beside back-to-back 64-dword writes, TLPs granted as a Nak rewinds, and Naks at the end of a replay read
 config      configuration reads and writes during traffic, and credit return
 credits     credit gating, infinite credits, the non-posted park and ``fab_tx_np_ready``, and UpdateFCs lost on the link, which the periodic UpdateFC must make good within 45 us
