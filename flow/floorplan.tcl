@@ -48,9 +48,11 @@ set rows [expr {int(ceil($core_height / $row_height))}]
 set tap_count [expr {$rows * (2 + ceil($core_aspect * $core_height / $tap_distance))}]
 set core_area [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $core_utilization}]
 
-# Round the core to whole rows and sites
+# Round the core to whole rows and sites, or take the rows that fixed the
+# outline at RTL freeze
 set core_height [expr {sqrt($core_area / $core_aspect)}]
 set rows [expr {2 * int(round($core_height / $row_height / 2.0))}]
+if {[info exists core_rows]} { set rows $core_rows }
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($core_aspect * $core_height / $site_width))}]
 set core_length [expr {$sites * $site_width}]

@@ -9,6 +9,10 @@ set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 # Floorplan
 set core_utilization 0.52
 set core_aspect 4.5
+# The outline was fixed at RTL freeze: 460 rows, a core of 558.9 x 124.2 um.
+# The later RTL mends added 0.3% of cell area, which would have grown the
+# die past its 72,386 um2 to 565.65 x 129.06 um at 52%.
+set core_rows 460
 set core_margin 2.16
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
