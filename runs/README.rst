@@ -44,6 +44,8 @@ rates (9469f1a)            rate bench           --            --               -
 RTL repairs (7c4a843)      bench, sign-off      --            --               --         --        --       --
 repaired layout (7c4a843)  GDS, sign-off parts  +94.5         0                +0.9       0         0 / --   --
 repaired, whole sign-off   sign-off, not ended  +94.5         0                +0.9       0         0 / 0    --
+mended layout (6bb2916)    GDS, sign-off parts  +25.4         0                +1.8       0         0 / --   --
+mended layout (0a9ea63)    GDS, make checks     +23.4 (flow)  0                +13.7      0         0 / --   --
 =========================  ===================  ============  ===============  =========  ========  =======  ==========
 
 The records below say what each run decided. ``signoff.csv`` holds the
@@ -75,3 +77,4 @@ generates it, and the record check of every later whole run compares with it.
    rates
    rtl_repairs
    repaired_signoff
+   mended_layout
