@@ -448,7 +448,7 @@ limits below apply to the block as built.
   latency, because freed header credits are held back while the staging pool
   is in use. Both PHYs' latency lowers it further.
 * Review row T2 is open. Against a partner built like this block and with no
-  PHY latency (rate bench, ``make rates``, on the RTL of commit 7c4a843), a
+  PHY latency (rate bench, ``make rates``, on the RTL of commit 9606db1), a
   mix of two classes of minimum TLPs runs at 7.29 dwords per
   cycle and a class of 16-byte posted writes alone at 6.99, against 8. Both
   PHYs' latency lowers both figures further. A mix of three classes keeps

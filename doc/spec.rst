@@ -680,7 +680,7 @@ The block has these limits as built.
 * Receive misses 8 dwords per cycle for a mix of two classes of minimum TLPs
   (7.29) and for 16-byte posted writes alone (6.99), with a partner built
   like this block and no PHY latency (rate bench, ``make rates``, on the RTL
-  of commit 7c4a843), and falls further as the
+  of commit 9606db1), and falls further as the
   PHYs lengthen the header credit loop. A mix of three classes keeps 8.0.
 * If the partner ignores its data credits, the TLPs beyond them are Nak'd
   as if their LCRC had failed. Committed data is never overwritten.
@@ -1081,9 +1081,10 @@ Insertion delay is given as lclk / fclk. Shift still misses the insertion
 delay limit of 350 ps, which the project's clock check judges, and the miss
 stands open with its cause in the sign-off configuration's pending list.
 
-The repaired RTL of commit 7c4a843 is laid out by the same flow, and that
-layout is not signed off: its whole sign-off has not run. Its slack (54 of
-54) and electrical (19 of 19) checks pass, with setup at +51.3 ps (shift
-at SS) and hold at +0.9 ps (shift at FF), and the project's checks give
-insertion delays of 293.0 / 296.3 ps in func, 328.2 / 330.8 ps in capture
-and 421.0 / 425.9 ps in shift at SS.
+The mended RTL (commit 9606db1) is laid out by the same flow, with the
+port register balance and the macro feeds within the row and tap fanouts
+(see Clock distribution), decap cells first in the fill, and the outline
+fixed at RTL freeze. That layout is not signed off: its whole sign-off has
+not run. On the layout before the last two flow changes the slack (54 of
+54) and electrical (19 of 19) checks pass, with setup at +25.4 ps (capture
+at SS) and hold at +1.8 ps (shift at FF).

@@ -36,61 +36,76 @@ in [runs](runs/README.rst)). Its project checks passed except for the
 insertion delay in shift mode (431.0 / 422.6 ps at SS). `make final` at
 that commit gave its layout byte for byte three times.
 
-Main now holds the repaired RTL, frozen again at commit 7c4a843 (section
-RTL freeze): nine faults that simulation at the ports found in the RTL of
-releases 1.0 and 1.1, among them received data overwritten after a lost
-END, digests, short link losses, lost UpdateFCs, DLLPs starved behind
-back-to-back TLPs and two replay races (record "RTL repairs after release
-1.1"). Each fault has a phase in the testbench that fails on the old RTL
-and passes now. `make final` lays the repaired RTL out with the flow of
-release 1.1 unchanged. Release 1.1 had no ECO script or patch of its own
-layout: its ECO rounds are stages of the flow, which run on the repaired
-layout as they ran on release 1.1.
+Main now holds the mended RTL, frozen at commit f8dba4b and merged by
+commit 9606db1 (section RTL freeze). It carries the nine repairs of record
+"RTL repairs after release 1.1" and two mends of the receive store: a TLP
+that carries fewer payload dwords than its Length no longer shifts the TLPs
+of its class behind it, and a new TLP within credits right behind a
+duplicate is no longer Nak'd. Each fault has phases in the testbench that
+fail on the RTL it was found in and pass now (record "Receive store mends,
+port register balance and decap fill").
 
-**The repaired layout is not signed off.** Its whole `make signoff` ran
-in a clean clone of commit 7e0b2c9, which rebuilt the layout byte for
-byte. Its clocks check failed on the skew of the fclk port registers,
-47.1 ps at SS against 41.65 ps, in func and capture at every corner, and
-the run had not ended when the session ended it (record "Whole sign-off of
-the repaired layout"). The other checks that had ended passed: lock, size,
-design, structure, bench, coverage, equiv, rtl, mutants, gatesim, drc,
-placement, parasitics, electrical, slack, corners, lvs, crossings, power,
-exceptions, constrained, sdc, grid and macros. Not judged on this layout:
-routing, ir, goals and record, and `make checks` in that clone (row
-`repaired_layout` in `signoff/pending`).
+The flow changed with it: the clock tree stage puts a buffer ahead of each
+clock leaf whose port registers arrive early, a macro clock pin is fed only
+from a row buffer or tap with room in its fanout, the route and ECO stages
+route the nets at the router's last markers again, the fill takes decap
+cells first, which let the sign-off command run three timing sessions side
+by side instead of one, and the floorplan holds the 460 rows of the outline
+fixed at RTL freeze. The flow has no ECO script or patch of a layout of
+its own: its ECO rounds are stages of the flow.
+
+**The mended layout is not signed off.** Its whole `make signoff` has not
+run. A partial sign-off run on the mended RTL before the last two flow
+changes (the macro feeds and the fixed outline) passed slack (54 of 54,
+setup +25.4 ps, hold +1.8 ps) and electrical (19 of 19), while its clocks
+check timed out in the audits and judged nothing, so the port register
+skew is not judged by the sign-off command on any mended layout. The
+configuration now triples every time-out. With decap cells in the fill
+the sign-off command runs three timing sessions side by side instead of
+one: the slack and electrical checks took 56 minutes against 114 on the
+layout of 7c4a843 (record "RTL repairs after release 1.1"). In
+`.ci/run` on a clean clone of commit 0a9ea63 the lock, design, bench,
+coverage and mutants checks passed. `make checks` on the layout of commit
+0a9ea63 fails on clock slew (80.1 ps at one fclk tap against 80) and, as
+before, on the shift insertion delay.
+
+The layout of commit 7c4a843 is superseded. Its whole `make signoff` ran
+in a clean clone of commit 7e0b2c9 and failed the clocks check on the skew
+of the fclk port registers, 47.1 ps at SS against 41.65 ps, before the
+session ended it (record "Whole sign-off of the repaired layout").
 
 The design is one level, so its flat timing is the sign-off command's own.
-Each row below names the run of its figure: "repaired RTL" is the sign-off
-command's bench, coverage and mutants checks on the RTL of 7c4a843 with
-the testbench of commit 0bf87a4, "repaired layout" is `make final` on the RTL
-and flow of commit 7c4a843 with the sign-off command's check named in the
-row or `make checks`, "rate bench" is `make rates` on the RTL of 7c4a843,
-"release 1.1 run" is the whole `make signoff` of release 1.1 (commit
-7c69acf), and "repaired whole run" is the `make signoff` of commit 7e0b2c9
-that the session ended before its verdict (record "Whole sign-off of the
-repaired layout").
+Each row below names the run of its figure: "mended RTL" is the sign-off
+command's bench, coverage and mutants checks in `.ci/run` on a clean clone
+of commit 2431d93 (bench and coverage also at f74f9cf), "partial run" is
+the sign-off command's slack and electrical checks on the layout of commit
+6bb2916 (the mended RTL before the macro feed and outline changes, record
+"Receive store mends, port register balance and decap fill"), "mended
+layout" is `make final` at commit 0a9ea63 with `make checks`, "rate bench"
+is `make rates` on the mended RTL, and "release 1.1 run" is the whole
+`make signoff` of release 1.1 (commit 7c69acf).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 with minimum completions and posted TLPs; 1.12 with minimum reads alone (miss) | repaired RTL, bench `workload`; rate bench `tx_reads` |
-| receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 with three classes; 7.29 with two classes against a partner built like this block, no PHY latency (miss) | repaired RTL, bench `workload`; rate bench `rx_three_classes`, `rx_two_classes` |
+| transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 with minimum completions and posted TLPs; 1.12 with minimum reads alone (miss) | mended RTL, bench `workload`; rate bench `tx_reads` |
+| receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 with three classes; 7.29 with two classes against a partner built like this block, no PHY latency (miss) | mended RTL, bench `workload`; rate bench `rx_three_classes`, `rx_two_classes` |
 | receive rate, 16-byte posted writes alone | 8 dwords per cycle | 6.99 against a partner built like this block (miss) | rate bench `rx_posted_writes` |
 | Ack beside back-to-back TLPs | within 28 lclk cycles plus the Ack coalescing timer of the TLP's last symbol (interface description, Latencies) | up to 28 plus the timer beside 64-dword writes (51 to 59 cycles over 10 probes, longest wait 60, with the timer at 32); 18 plus the timer on an idle link | bench `replay`, seed 1, built at commit bdd3662 (RTL 7c4a843) |
-| setup, func, capture and shift at SS, TT and FF | met | +92.2 ps (capture at SS), +94.5 ps func at SS, +51.3 ps shift at SS; release 1.1: +48.9 ps (func and capture at SS), +151.7 ps shift | repaired layout, slack; release 1.1 run |
-| hold, every mode and corner | met | +0.9 ps (shift at FF, a port input), +5.0 ps func and capture at FF; release 1.1: +3.7 ps (shift at FF), +6.7 ps func and capture | repaired layout, slack; release 1.1 run |
-| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 170,629 synthesized (40,477 registers); release 1.1: 169,119 without buffers and ties | repaired layout, synthesis; release 1.1 run, size |
-| SLVT share | at most 35% | 7.0% (release 1.1: 7.1%) | repaired layout, `make checks` |
-| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 52.0% start; die 563.22 x 128.52 um, 72,385 um2 | repaired layout, `make checks` |
-| skew | at most 80 ps per domain | at most 61.4 ps (lclk) and 58.1 ps (fclk), every mode and corner | repaired layout, `make checks` |
-| insertion delay, pin to flop | at most 350 ps | func 293.0 / 296.3 ps, capture 328.2 / 330.8 ps; shift 421.0 / 425.9 ps at SS (open) | repaired layout, `make checks` |
-| fclk port register skew | at most 5% of the period (41.65 ps) | 47.1 ps at SS, 43.2 at TT, 41.9 at FF, func and capture (miss; release 1.1 passed) | repaired whole run, clocks |
-| clock slew | the SDC's 80 ps | at most 77.8 ps | repaired layout, `make checks` |
-| IR drop | at most 3% per rail | VDD 2.451%, VSS 2.405% at 262.3 mW (workload run, TT) | release 1.1 run (7c69acf), power and IR; power passes in the repaired whole run, IR did not end |
-| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.1 run (7c69acf), drc and lvs; both pass in the repaired whole run |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | repaired RTL, coverage |
-| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 100% of control (20 of 20) | repaired RTL, mutants |
-| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.1 run (7c69acf), gatesim; 24 of 24 in the repaired whole run |
-| scan shift | every chain | 16 chains, every bit | repaired layout, `make checks` |
+| setup, func, capture and shift at SS, TT and FF | met | +25.4 ps (capture at SS), +29.6 ps func at SS, +207.7 ps shift at SS; release 1.1: +48.9 ps (func and capture at SS), +151.7 ps shift | partial run, slack; release 1.1 run |
+| hold, every mode and corner | met | +1.8 ps (shift at FF, a port input), +5.6 ps func and capture at FF; release 1.1: +3.7 ps (shift at FF), +6.7 ps func and capture | partial run, slack; release 1.1 run |
+| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 172,002 instances synthesized, the 24 macros included (40,492 registers); release 1.1: 169,119 without buffers and ties | mended layout, synthesis; release 1.1 run, size |
+| SLVT share | at most 35% | 6.5% (release 1.1: 7.1%) | mended layout, `make checks` |
+| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 52.2% start; die 563.22 x 128.52 um, 72,385 um2 | mended layout, `make checks` |
+| skew | at most 80 ps per domain | at most 49.6 ps (lclk) and 54.3 ps (fclk), every mode and corner | mended layout, `make checks` |
+| insertion delay, pin to flop | at most 350 ps | func 295.1 / 296.4 ps, capture 329.5 / 331.2 ps; shift 424.4 / 426.5 ps at SS (open) | mended layout, `make checks` |
+| clock slew | the SDC's 80 ps | 80.1 ps at one fclk tap, func, capture and shift at SS (miss) | mended layout, `make checks` |
+| scan shift | every chain | 16 chains, every bit | mended layout, `make checks` |
+| fclk port register skew | at most 5% of the period (41.65 ps) | not judged by the sign-off command on this layout (its clocks check timed out); release 1.1 passed, the layout of 7c4a843 read 47.1 ps at SS | partial run, clocks |
+| IR drop | at most 3% per rail | VDD 2.451%, VSS 2.405% at 262.3 mW (workload run, TT) | release 1.1 run (7c69acf), power and IR |
+| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.1 run (7c69acf), drc and lvs |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | mended RTL, coverage |
+| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 100% of control | mended RTL, mutants |
+| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.1 run (7c69acf), gatesim |
 
 What is signed off: the sign-off command's whole run on release 1.1. The
 hand-off views (GDS, LEF, Liberty at SS, TT and FF written one corner a
@@ -101,9 +116,8 @@ clock figures of release 1.1.
 
 What is not signed off, or open (each miss a row in `signoff/pending` with its figure):
 
-- the repaired layout (row `repaired_layout`): its whole `make signoff`
-  failed the clocks check on fclk port register skew (47.1 ps against
-  41.65 ps) and did not end, so it is not a release;
+- the mended layout (row `mended_layout`): its whole `make signoff` has not
+  run, so it is not a release;
 - the rates of the requirements, measured at the ports by the rate bench
   against a partner built like this block (record "Rate bench"): minimum
   reads alone on transmit at 1.12 dwords per cycle (row
@@ -115,20 +129,20 @@ What is not signed off, or open (each miss a row in `signoff/pending` with its f
   a class streamed alone from about 0.78 to about 0.64 TLPs per cycle beside
   long transmit TLPs, by the review's arithmetic on the loop that the rate
   bench measures; no bench run measures this rate;
-- the insertion delay in shift mode (row `clock_insertion`), 421.0 and
-  425.9 ps at SS on the repaired layout (431.0 and 422.6 ps on release
-  1.1), about 50 ps above its floor (record "Designed clock distribution").
-  The specification's clock table gives tclk no insertion limit, while the
+- the insertion delay in shift mode (row `clock_insertion`), 424.4 and 426.5 ps
+  at SS on the mended layout (431.0 and 422.6 ps on release 1.1), about 50 ps
+  above its floor (record "Designed clock distribution"). The
+  specification's clock table gives tclk no insertion limit, while the
   project's clock check holds shift to 350 ps;
-- the slack margins mode by mode of release 1.1 (row `slack_margins`);
+- clock slew on the mended layout (row `clock_slew`): one fclk tap reads
+  80.1 ps against the SDC's 80 ps, behind a row buffer that drives 10 taps;
+- the slack margins mode by mode (row `slack_margins`);
 - mutant 3 (dll_rx_queue skid region, row `mutant_3`) survives. It inverts
   the region hold for one lane alone, which no run reaches, and is argued
   unreachable without a proof. Mutants 15, 22 and 23 survive as
   unreachable through the ports by any input that the specification
   allows, also without a proof. The mutants check passes with them, so they
-  have no row. Mutants 105 and 111 of the sequence check's link order,
-  which survived the first run on the repaired RTL, are caught by new
-  phases of the errors run.
+  have no row.
 
 The known limits are in the specification's Known limits section and in the
 integration notes.
@@ -136,7 +150,8 @@ integration notes.
 ## RTL freeze
 
 The RTL was frozen at commit 93ccd6d, then at commit 9469f1a (releases 1.0
-and 1.1), and is now frozen at commit 7c4a843, the last change to `rtl/`.
+and 1.1), then at commit 7c4a843, and is now frozen at commit f8dba4b, the
+last change to `rtl/` (merged into main by commit 9606db1).
 Each change after the first freeze has its own commit and reason:
 
 | commit | change | reason |
@@ -154,10 +169,14 @@ Each change after the first freeze has its own commit and reason:
 | 9be5ca8 | a Nak in the last cycle of a replay read starts the next replay | that Nak was lost |
 | 09b1037 | a receive block's Nak and NAK_SCHEDULED follow link order | a TLP ahead followed by the expected TLP in one block drew a second Nak |
 | 3e9decd, 7c4a843 | a locked read is non-posted in both decodes and in the ingress count | MRdLk went as posted and took posted credit |
+| d153716 | a committed TLP takes every data unit of its Length, whatever it carried | a TLP that carried fewer payload dwords than its Length shifted every later TLP of its class |
+| f8dba4b | a TLP whose sequence number cannot be accepted takes no data region room | a new TLP within credits right behind a duplicate was Nak'd as if its LCRC had failed |
 
 From here on an RTL change needs a reason from a report, a review or a
-failing test. At the fixed height, 52% starting utilization gives a core of
-558.9 x 124.2 um and a die of 563.22 x 128.52 um, with 2.16 um margins.
+failing test. At the fixed height, 52% starting utilization gave a core of
+558.9 x 124.2 um (460 rows) and a die of 563.22 x 128.52 um, with 2.16 um
+margins. The floorplan holds those 460 rows since, so the mended RTL starts
+at 52.2%.
 
 ## Layout of the repository
 
