@@ -2,9 +2,11 @@ Receive store mends, port register balance and decap fill
 =========================================================
 
 Two faults in the receive store of the RTL of commit 7c4a843 were mended,
-the layout was built again, and two flow changes went in with it: a buffer
-ahead of each clock leaf whose port registers arrive early, and decap cells
-in the fill. The layout has not yet had its whole sign-off.
+and the layout was built again with five flow changes: a buffer ahead of
+each clock leaf whose port registers arrive early, a second routing of the
+nets at the router's last markers, decap cells first in the fill, macro
+clock feeds within the row and tap fanouts, and the outline held at the
+rows of the RTL freeze. The layout has not yet had its whole sign-off.
 
 Receive store
 -------------
@@ -60,7 +62,8 @@ domain's port registers, and round by round puts a buffer ahead of every
 leaf or gate copy whose port registers lead their mean by more than 2.5% of
 the period at SS in its estimate.
 
-On the mended RTL the stage put five buffers in, all in the first round::
+On the mended RTL, at commit 6bb2916, the stage put five buffers in, all in
+the first round::
 
   cts: lclk_tap_1_0_0_leaf_0 leads the lclk port registers' mean by 25.5 ps
   cts: u_transmit_u_ingress_u_data_gate_u_icg_fclk_tap_11_1_0_0 leads the fclk port registers' mean by 34.3 ps
