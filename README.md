@@ -203,9 +203,9 @@ The test command, which CI runs on every landing, is
 It runs the sign-off command on the lock, design, testbench, coverage and
 mutant checks, every unit bench, the flow through global placement, the floorplan and scan
 check, the equivalence check of the placed netlist against the RTL, and the
-early sign-off run on the placed layout. It takes about 20 to 30 minutes
-with six threads (`make ci` took 1,605 s in `.ci/run` on a clean clone of
-2850224).
+early sign-off run on the placed layout. It takes about 25 to 40 minutes
+with six threads (`make ci` took 2,210 s in `.ci/run` on a clean clone of
+0a9ea63, beside other work on the machine).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, ECO rounds
 included (508 s at the pinned four threads in release 1.1's run), writes
