@@ -186,7 +186,9 @@ scan chain description was generated again (``make hand-off-docs``)::
 Skew is at most 49.6 ps (lclk) and 54.3 ps (fclk). The shift insertion
 delay stays open as before. One fclk tap behind a row buffer with 10 taps
 reads 80.1 ps of clock slew against 80, so the row fanout of 10 leaves no
-margin; a fanout of 9 has not been tried.
+margin. A trial ``make final`` with a row fanout of 9, not committed, read
+at most 69.5 ps in func at SS and fast (the other modes were not run), with
++21.3 ps of setup and +12.6 ps of hold in the router's last report.
 
 .. image:: mended_clock.png
    :width: 100%
