@@ -45,7 +45,8 @@ RTL repairs (7c4a843)      bench, sign-off      --            --               -
 repaired layout (7c4a843)  GDS, sign-off parts  +94.5         0                +0.9       0         0 / --   --
 repaired, whole sign-off   sign-off, not ended  +94.5         0                +0.9       0         0 / 0    --
 mended layout (6bb2916)    GDS, sign-off parts  +25.4         0                +1.8       0         0 / --   --
-mended layout (0a9ea63)    GDS, make checks     +23.4 (flow)  0                +13.7      0         0 / --   --
+mended layout (f42f053)    GDS, make checks     +23.4 (flow)  0                +13.7      0         0 / --   --
+mended layout (0a9ea63)    GDS, make checks     +30.3 (flow)  0                +14.3      0         0 / --   --
 =========================  ===================  ============  ===============  =========  ========  =======  ==========
 
 The records below say what each run decided. ``signoff.csv`` holds the
