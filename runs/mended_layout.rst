@@ -216,3 +216,6 @@ What went unchecked
   sign-off check.
 - No whole ``make signoff`` has run on the mended layout, so it is not
   signed off.
+
+With the row fanout of 9 of commit 88ab0ac, the mended layout had its
+whole sign-off in record "Release run of release 1.2".
