@@ -11,32 +11,30 @@ vendor-defined message, link state, two on-chip clock controllers and full
 scan complete it. It is one flat ASAP7 block, `sokolov_dll`, with 24 SRAM
 macros.
 
-![Designed clock distribution, clock view](runs/designed_clock.png)
+![Release 1.2, clock view](runs/release_1_2_clock.png)
 
-The picture is the layout of release 1.1, which `make final` builds at
-commit 7c69acf, with the clock distribution that the flow's own script
-designs (record "Designed clock distribution" in [runs](runs/README.rst)):
-the standard
-cells in grey, the 24 macros, both clock controllers at the middle of the
-long edges and the clock nets, without the supply mesh and signal wires.
-The widened trunk runs along the middle of the core. The receive queues
-stand at the west end, the replay banks along the north edge at the east
-end, and the lane pins along the south edge in lane order. Release 1.0's
-layout is shown in the record "Clock distribution, scan order and hold
-buffers".
+The picture is the layout of release 1.2, which `make final` builds at
+commit 88ab0ac, with its clock nets alone (record "Release run of release
+1.2" in [runs](runs/README.rst)): the standard cells in grey, the 24
+macros, both clock controllers at the middle of the long edges and the
+clock nets, without the supply mesh and signal wires. The widened trunk
+runs along the middle of the core. The receive queues stand at the west
+end, the replay banks along the north edge at the east end, and the lane
+pins along the south edge in lane order. The layouts of earlier releases
+are shown in records "Designed clock distribution" (release 1.1) and
+"Clock distribution, scan order and hold buffers" (release 1.0).
 
 ## Status
 
-Release 1.1 is commit 7c69acf, and it is the signed-off block. Its release
-run, one `make signoff SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record` in a clean
-clone of that commit, ended **SIGNOFF PASS** (28 checks passed; frozen,
-antenna, rebuilt, levels, faults and record had nothing to judge), every
-mode at SS, TT and FF, in 4 h 25 min (record "Release run of release 1.1"
-in [runs](runs/README.rst)). Its project checks passed except for the
-insertion delay in shift mode (431.0 / 422.6 ps at SS). `make final` at
-that commit gave its layout byte for byte three times.
+Release 1.2 is commit 88ab0ac, and it is the signed-off block. Its release
+run, one `make signoff THREADS=4 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`
+in a clean clone of that commit, ended **SIGNOFF PASS** (28 checks passed;
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge),
+every mode at SS, TT and FF, in 2 h 53 min (record "Release run of release
+1.2" in [runs](runs/README.rst)). Its project checks passed except for the
+insertion delay in shift mode (423.5 / 419.8 ps at SS), as on release 1.1.
 
-Main now holds the mended RTL, frozen at commit f8dba4b and merged by
+Release 1.2 holds the mended RTL, frozen at commit f8dba4b and merged by
 commit 9606db1 (section RTL freeze). It carries the nine repairs of record
 "RTL repairs after release 1.1" and two mends of the receive store: a TLP
 that carries fewer payload dwords than its Length no longer shifts the TLPs
@@ -46,78 +44,61 @@ fail on the RTL it was found in and pass now (record "Receive store mends,
 port register balance and decap fill").
 
 The flow changed with it: the clock tree stage puts a buffer ahead of each
-clock leaf whose port registers arrive early, a macro clock pin is fed only
-from a row buffer or tap with room in its fanout, the route and ECO stages
-route the nets at the router's last markers again, the fill takes decap
-cells first, which let the sign-off command run three timing sessions side
-by side instead of one, and the floorplan holds the 460 rows of the outline
-fixed at RTL freeze. The flow has no ECO script or patch of a layout of
-its own: its ECO rounds are stages of the flow.
+clock leaf whose port registers arrive early, which brought the earliest
+fclk port register from 47.1 ps ahead of their mean on the layout of
+commit 7c4a843 to 21.2 ps (limit 41.65 ps); a macro clock pin is fed only
+from a row buffer or tap with room in its fanout, and a row buffer drives
+at most 9 taps, which holds the clock slew to 69.5 ps against 80; the route
+and ECO stages route the nets at the router's last markers again; the fill
+takes decap cells first, which let the sign-off command run three timing
+sessions side by side (2 h 24 min against 4 h 8 min for release 1.1); and
+the floorplan holds the 460 rows of the outline fixed at RTL freeze. The
+flow has no ECO script or patch of a layout of its own: its ECO rounds are
+stages of the flow.
 
-**The mended layout is not signed off.** Its whole `make signoff` has not
-run. A partial sign-off run on the mended RTL before the last two flow
-changes (the macro feeds and the fixed outline) passed slack (54 of 54,
-setup +25.4 ps, hold +1.8 ps) and electrical (19 of 19), while its clocks
-check timed out in the audits and judged nothing, so the port register
-skew is not judged by the sign-off command on any mended layout. The
-configuration now triples every time-out. With decap cells in the fill
-the sign-off command runs three timing sessions side by side instead of
-one: the slack and electrical checks took 56 minutes against 114 on the
-layout of 7c4a843 (record "RTL repairs after release 1.1"). In
-`.ci/run` on a clean clone of commit 0a9ea63 the lock, design, bench,
-coverage and mutants checks passed. `make checks` on the layout of commit
-0a9ea63 fails on clock slew (80.1 ps at one fclk tap against 80) and, as
-before, on the shift insertion delay.
-
-The layout of commit 7c4a843 is superseded. Its whole `make signoff` ran
-in a clean clone of commit 7e0b2c9 and failed the clocks check on the skew
-of the fclk port registers, 47.1 ps at SS against 41.65 ps, before the
-session ended it (record "Whole sign-off of the repaired layout").
+Release 1.1 (commit 7c69acf) stays buildable with `make final` at that
+commit. The layout of commit 7c4a843, whose whole `make signoff` failed the
+clocks check on the skew of the fclk port registers (record "Whole sign-off
+of the repaired layout"), is superseded.
 
 The design is one level, so its flat timing is the sign-off command's own.
-Each row below names the run of its figure: "mended RTL" is the sign-off
-command's bench, coverage and mutants checks in `.ci/run` on a clean clone
-of commit 2431d93 (bench and coverage also at f74f9cf), "partial run" is
-the sign-off command's slack and electrical checks on the layout of commit
-6bb2916 (the mended RTL before the macro feed and outline changes, record
-"Receive store mends, port register balance and decap fill"), "mended
-layout" is `make final` at commit 0a9ea63 with `make checks`, "rate bench"
-is `make rates` on the mended RTL, and "release 1.1 run" is the whole
-`make signoff` of release 1.1 (commit 7c69acf).
+Each row below names the run of its figure: "release 1.2 run" is the whole
+`make signoff` of release 1.2 (commit 88ab0ac, the sign-off command and
+`make checks` in the same clone), "rate bench" is `make rates` on the
+mended RTL (merge 9606db1, the RTL of release 1.2), and "release 1.1 run"
+is the whole `make signoff` of release 1.1 (commit 7c69acf).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 with minimum completions and posted TLPs; 1.12 with minimum reads alone (miss) | mended RTL, bench `workload`; rate bench `tx_reads` |
-| receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 with three classes; 7.29 with two classes against a partner built like this block, no PHY latency (miss) | mended RTL, bench `workload`; rate bench `rx_three_classes`, `rx_two_classes` |
+| transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 with minimum completions and posted TLPs; 1.12 with minimum reads alone (miss) | release 1.2 run, bench `workload`; rate bench `tx_reads` |
+| receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 with three classes; 7.29 with two classes against a partner built like this block, no PHY latency (miss) | release 1.2 run, bench `workload`; rate bench `rx_three_classes`, `rx_two_classes` |
 | receive rate, 16-byte posted writes alone | 8 dwords per cycle | 6.99 against a partner built like this block (miss) | rate bench `rx_posted_writes` |
 | Ack beside back-to-back TLPs | within 28 lclk cycles plus the Ack coalescing timer of the TLP's last symbol (interface description, Latencies) | up to 28 plus the timer beside 64-dword writes (51 to 59 cycles over 10 probes, longest wait 60, with the timer at 32); 18 plus the timer on an idle link | bench `replay`, seed 1, built at commit bdd3662 (RTL 7c4a843) |
-| setup, func, capture and shift at SS, TT and FF | met | +25.4 ps (capture at SS), +29.6 ps func at SS, +207.7 ps shift at SS; release 1.1: +48.9 ps (func and capture at SS), +151.7 ps shift | partial run, slack; release 1.1 run |
-| hold, every mode and corner | met | +1.8 ps (shift at FF, a port input), +5.6 ps func and capture at FF; release 1.1: +3.7 ps (shift at FF), +6.7 ps func and capture | partial run, slack; release 1.1 run |
-| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 172,002 instances synthesized, the 24 macros included (40,492 registers); release 1.1: 169,119 without buffers and ties | mended layout, synthesis; release 1.1 run, size |
-| SLVT share | at most 35% | 6.5% (release 1.1: 7.1%) | mended layout, `make checks` |
-| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 52.2% start; die 563.22 x 128.52 um, 72,385 um2 | mended layout, `make checks` |
-| skew | at most 80 ps per domain | at most 49.6 ps (lclk) and 54.3 ps (fclk), every mode and corner | mended layout, `make checks` |
-| insertion delay, pin to flop | at most 350 ps | func 295.1 / 296.4 ps, capture 329.5 / 331.2 ps; shift 424.4 / 426.5 ps at SS (open) | mended layout, `make checks` |
-| clock slew | the SDC's 80 ps | 80.1 ps at one fclk tap, func, capture and shift at SS (miss) | mended layout, `make checks` |
-| scan shift | every chain | 16 chains, every bit | mended layout, `make checks` |
-| fclk port register skew | at most 5% of the period (41.65 ps) | not judged by the sign-off command on this layout (its clocks check timed out); release 1.1 passed, the layout of 7c4a843 read 47.1 ps at SS | partial run, clocks |
-| IR drop | at most 3% per rail | VDD 2.451%, VSS 2.405% at 262.3 mW (workload run, TT) | release 1.1 run (7c69acf), power and IR |
-| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.1 run (7c69acf), drc and lvs |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | mended RTL, coverage |
-| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 100% of control | mended RTL, mutants |
-| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.1 run (7c69acf), gatesim |
+| setup, func, capture and shift at SS, TT and FF | met | +25.3 ps (shift at SS, port input `scan_en`), +47.1 ps func and capture at SS; release 1.1: +48.9 ps | release 1.2 run, slack; release 1.1 run |
+| hold, every mode and corner | met | +1.7 ps (shift at FF, a port input), +8.2 ps func and capture at FF; release 1.1: +3.7 ps (shift at FF), +6.7 ps func and capture | release 1.2 run, slack; release 1.1 run |
+| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 171,519 without buffers and ties (171,978 synthesized); release 1.1: 169,119 | release 1.2 run, size; release 1.1 run |
+| SLVT share | at most 35% | 6.9% (release 1.1: 7.1%) | release 1.2 run, `make checks` |
+| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 52.2% start; die 563.22 x 128.52 um, 72,385 um2 | release 1.2 run, `make checks` and goals |
+| skew | at most 80 ps per domain | at most 56.2 ps (lclk) and 49.2 ps (fclk), every mode and corner | release 1.2 run, `make checks` |
+| insertion delay, pin to flop | at most 350 ps | func 293.2 / 288.5 ps, capture 327.6 / 323.2 ps; shift 423.5 / 419.8 ps at SS (open) | release 1.2 run, `make checks` |
+| clock slew | the SDC's 80 ps | at most 69.5 ps, every mode at SS and FF | release 1.2 run, `make checks` |
+| scan shift | every chain | 16 chains, every bit | release 1.2 run, `make checks` |
+| fclk port register skew | at most 5% of the period (41.65 ps) | 21.2 ps at SS (lclk 21.5 ps against 50), every mode and corner | release 1.2 run, clocks |
+| IR drop | at most 3% per rail | VDD 2.432%, VSS 2.344% at 262.1 mW (workload run, TT) | release 1.2 run, power and IR |
+| DRC, LVS | none | no marker outside the 15 rules that stock blocks break; LVS passes | release 1.2 run, drc and lvs |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | release 1.2 run, coverage |
+| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 100% of control (20 of 20) | release 1.2 run, mutants |
+| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.2 run, gatesim |
 
-What is signed off: the sign-off command's whole run on release 1.1. The
+What is signed off: the sign-off command's whole run on release 1.2. The
 hand-off views (GDS, LEF, Liberty at SS, TT and FF written one corner a
 session, netlist, SPEF, flattened SDC of each mode, pin orders and the scan
 description) build from the layout with `make views`. The integration
 notes give the chip team what it needs to place the block twice, with the
-clock figures of release 1.1.
+clock figures of release 1.2.
 
 What is not signed off, or open (each miss a row in `signoff/pending` with its figure):
 
-- the mended layout (row `mended_layout`): its whole `make signoff` has not
-  run, so it is not a release;
 - the rates of the requirements, measured at the ports by the rate bench
   against a partner built like this block (record "Rate bench"): minimum
   reads alone on transmit at 1.12 dwords per cycle (row
@@ -129,14 +110,15 @@ What is not signed off, or open (each miss a row in `signoff/pending` with its f
   a class streamed alone from about 0.78 to about 0.64 TLPs per cycle beside
   long transmit TLPs, by the review's arithmetic on the loop that the rate
   bench measures; no bench run measures this rate;
-- the insertion delay in shift mode (row `clock_insertion`), 424.4 and 426.5 ps
-  at SS on the mended layout (431.0 and 422.6 ps on release 1.1), about 50 ps
+- the insertion delay in shift mode (row `clock_insertion`), 423.5 and 419.8 ps
+  at SS on release 1.2 (431.0 and 422.6 ps on release 1.1), about 45 ps
   above its floor (record "Designed clock distribution"). The
   specification's clock table gives tclk no insertion limit, while the
   project's clock check holds shift to 350 ps;
-- clock slew on the mended layout (row `clock_slew`): one fclk tap reads
-  80.1 ps against the SDC's 80 ps, behind a row buffer that drives 10 taps;
-- the slack margins mode by mode (row `slack_margins`);
+- the slack margins (row `slack_margins`): hold in shift at FF is +1.7 ps
+  at a port input, below the 4 to 6 ps by which flat timing at a top can
+  read hold inside a block worse than the block alone, and the worst setup
+  is +25.3 ps;
 - mutant 3 (dll_rx_queue skid region, row `mutant_3`) survives. It inverts
   the region hold for one lane alone, which no run reaches, and is argued
   unreachable without a proof. Mutants 15, 22 and 23 survive as
@@ -208,11 +190,11 @@ with six threads (`make ci` took 2,210 s in `.ci/run` on a clean clone of
 0a9ea63, beside other work on the machine).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, ECO rounds
-included (508 s at the pinned four threads in release 1.1's run), writes
-the hand-off views (2 minutes), runs the whole sign-off command at
-SIGNOFF_THREADS jobs (4 h 8 min at eight in release 1.1's run, with up to
-about 37 GB of memory in use) and then the project's own checks
-(`make checks`, 7 minutes), and fails if either fails. `SIGNOFF_ARGS=--record` renews
+included (14 min 49 s at the pinned four threads in release 1.2's run),
+writes the hand-off views (3 minutes), runs the whole sign-off command at
+SIGNOFF_THREADS jobs (2 h 24 min at eight in release 1.2's run) and then
+the project's own checks (`make checks`, 10 minutes), and fails if either
+fails. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. Only SIGNOFF PASS is a sign-off.
 
 Other targets: `make place`, `make final` (the routed block), `make views`
