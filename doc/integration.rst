@@ -118,15 +118,15 @@ the chip's budget.
 =====  =================  =====================================
 Rail   Drop in the block  Left to the top, of 3% at the cells
 =====  =================  =====================================
-VDD    1.871% (13.1 mV)   1.129% (7.9 mV)
-VSS    1.985% (13.9 mV)   1.015% (7.1 mV)
+VDD    2.432% (17.0 mV)   0.568% (4.0 mV)
+VSS    2.344% (16.4 mV)   0.656% (4.6 mV)
 =====  =================  =====================================
 
-These figures come from the static IR drop check of the sign-off command on
-the final layout, at 254.1 mW (activity of the workload run, TT), which is
-about 363 mA per rail. The power is an estimate, because it takes the
-macros at the specification's full-rate figures and their views are
-typical-only. Two instances draw about 508 mW.
+These figures come from the static IR drop check of the sign-off command in
+the release run of release 1.2 (commit 88ab0ac), at 262.1 mW (activity of
+the workload run, TT), which is about 374 mA per rail. The power is an
+estimate, because it takes the macros at the specification's full-rate
+figures and their views are typical-only. Two instances draw about 524 mW.
 
 Clocks
 ------
@@ -152,23 +152,24 @@ tclk may stop in func.
 
 The insertion delay below is taken from the clock pin to the latest register
 or macro clock pin of each domain, in the clock reports of the layout that
-``make final`` builds for release 1.1 (commit 7c69acf). Skew within a domain is at most
-66.7 ps (lclk) and 51.5 ps (fclk) at SS and 46.0 ps and 43.0 ps at FF, and
-the clock slew is at most 72.7 ps, in every mode.
+``make final`` builds for release 1.2 (commit 88ab0ac), read by the project's
+clock check in its release run. Skew within a domain is at most 56.2 ps
+(lclk) and 49.2 ps (fclk) at SS and 40.6 ps and 39.2 ps at FF, and the clock
+slew is at most 69.5 ps, in every mode.
 
 =======  ===========  ======  ========  ========
 Mode     Clock (pin)  Domain  SS (ps)   FF (ps)
 =======  ===========  ======  ========  ========
-func     lclk         lclk    303.5     208.1
-func     fclk         fclk    293.3     205.4
-capture  lclk         lclk    338.5     230.5
-capture  fclk         fclk    327.5     227.3
-shift    tclk         lclk    431.0     293.3
-shift    tclk         fclk    422.6     291.9
+func     lclk         lclk    293.2     202.1
+func     fclk         fclk    288.5     199.9
+capture  lclk         lclk    327.6     224.1
+capture  fclk         fclk    323.2     222.1
+shift    tclk         lclk    423.5     289.4
+shift    tclk         fclk    419.8     287.8
 =======  ===========  ======  ========  ========
 
 The specification's limit is 350 ps. Func and capture meet it. Shift misses
-it at SS by 81.0 ps and 72.6 ps, because tclk first crosses about 280 um from
+it at SS by 73.5 ps and 69.8 ps, because tclk first crosses about 280 um from
 the west end to the controllers, and that miss is open on the sign-off
 pending list.
 
@@ -190,16 +191,17 @@ that clock, not from the clock pin. The hand-off SDC of each mode names the
 register nearest that mean, which is the reference that the block was timed
 against.
 
-The mean arrivals, from the pin to the registers of each domain in the clock
-reports of the same layout, are these.
+The mean arrivals, from the pin to the registers of each domain, as the
+sign-off command's clocks check read them in the release run of the same
+layout, are these.
 
 =======  ======  ===============  ===============
 Mode     Corner  lclk (ps)        fclk (ps)
 =======  ======  ===============  ===============
-func     SS      274.1            271.6
-func     FF      187.3            186.9
-capture  SS      309.1            305.8
-capture  FF      209.7            208.8
+func     SS      287.6            284.9
+func     FF      209.5            207.5
+capture  SS      319.5            317.1
+capture  FF      229.9            228.1
 =======  ======  ===============  ===============
 
 The neighbours must therefore meet these conditions, counted from an edge of
@@ -219,7 +221,7 @@ arrival above less the short path from the pin to its register. Clock the
 neighbours' interface registers about one mean arrival after the block's
 clock pin, or pad their outputs, so that hold is met. The Liberty views are
 written from the func constraints. In capture the clocks reach the registers
-about 35 ps (SS) and 22 ps (FF) later than in func, so time capture with the
+about 32 ps (SS) and 20 ps (FF) later than in func, so time capture with the
 hand-off SDC of that mode, or add that much to the input hold requirements.
 
 Modes
@@ -424,20 +426,21 @@ estimates until the macros are characterized at every corner.
 Known limits
 ------------
 
-Release 1.1 (commit 7c69acf) is signed off: its whole sign-off run ended
-SIGNOFF PASS. It meets setup (worst +48.9 ps, func and capture at SS) and
-hold (worst +3.7 ps, shift at FF) in every mode at SS, TT and FF, its
+Release 1.2 (commit 88ab0ac) is signed off: its whole sign-off run ended
+SIGNOFF PASS. It meets setup (worst +25.3 ps, shift at SS; +47.1 ps in func
+and capture) and hold (worst +1.7 ps, shift at FF) in every mode at SS, TT
+and FF, its
 electrical, power, IR drop, DRC and LVS checks pass, and the gate-level
 tests pass on the synthesized and the final netlist, every test at every
 seed. The insertion delay in shift mode still misses the specification's
 limit, which the project's own clock check judges, and stands open. The
 limits below apply to the block as built.
 
-* The insertion delay in shift mode (431.0 ps and 422.6 ps at SS) is over
+* The insertion delay in shift mode (423.5 ps and 419.8 ps at SS) is over
   the specification's 350 ps (see Clocks). Func and capture meet it.
   Release 1.0 (commit 2041d2c) missed it in capture and shift as well.
-* Hold inside the block is thin at FF (+3.7 ps in shift, +6.7 ps in func
-  and capture). Flat timing at the top can read hold inside
+* Hold inside the block is thin at FF (+1.7 ps in shift, at the port input
+  ``pipe_rx_data[117]``, and +8.2 ps in func and capture). Flat timing at the top can read hold inside
   a block a few ps worse than the block alone, because the parasitics at the
   block edge and the top's clock arrival differ. Time shift hold at FF flat,
   with the block's netlist and SPEF, before tape-out.

@@ -865,8 +865,8 @@ draw 70 mW (8 at 4 mW, 6 at 3 mW and 10 at 2 mW), and with the logic the block
 should draw about 150 mW, about 210 mA per rail. The supplies therefore use a
 mesh on M8 and M9 above the signal layers, M5 straps over the macros' M4
 supply pins, and supply pins on M9. With the activity of the workload run at
-TT, the final layout draws 254.1 mW, and its static drop is 1.871% on VDD and
-1.985% on VSS. The macro figures rest on their typical-only views, so the
+TT, the layout of release 1.2 draws 262.1 mW, and its static drop is 2.432%
+on VDD and 2.344% on VSS (its release run). The macro figures rest on their typical-only views, so the
 power and the drop are estimates.
 
 Floorplan
@@ -1052,39 +1052,38 @@ electrical rules, the power grid and IR drop, DRC and LVS. The area and
 outline figures in the sections above are the estimates that fixed the
 floorplan, from ideal clocks and the macros' typical-only views.
 
-Release 1.1 is commit 7c69acf. Its layout is the RTL of commit 9469f1a
-with the designed clock distribution (see Clock distribution), built from
-an empty folder. Its whole sign-off run ended SIGNOFF PASS, and it and the
-project's checks in the same run give these figures, beside those of
-release 1.0 (commit 2041d2c).
+Release 1.2 is commit 88ab0ac. Its layout is the mended RTL (merge
+9606db1) with the designed clock distribution, the port register balance
+and the macro feeds within the row and tap fanouts (see Clock
+distribution), decap cells first in the fill and the outline fixed at RTL
+freeze, built from an empty folder. Its whole sign-off run ended SIGNOFF
+PASS, and it and the project's checks in the same run give these figures,
+beside those of release 1.1 (commit 7c69acf).
 
-=======================  ===================================  =====================================
-Figure                   Release 1.0                          Release 1.1
-=======================  ===================================  =====================================
-setup, worst             +21.4 ps (capture at SS)             +48.9 ps (func and capture at SS)
-hold, worst              +2.7 ps (shift at FF)                +3.7 ps (shift at FF)
-hold, func and capture   +14.0 ps at FF                       +6.7 ps at FF
-slack items              54 of 54                             54 of 54
-electrical, gatesim      19 of 19, 24 of 24                   19 of 19, 24 of 24
-power (workload, TT)     254.1 mW                             262.3 mW
-IR drop, VDD / VSS       1.871% / 1.985%                      2.451% / 2.405%
-DRC, LVS                 pass                                 pass
-skew, clock slew         at most 51.5 ps and 77.7 ps          at most 66.7 ps and 72.7 ps
-insertion, func (SS)     331.5 / 340.1 ps                     303.5 / 293.3 ps
-insertion, capture (SS)  366.4 / 374.1 ps                     338.5 / 327.5 ps
-insertion, shift (SS)    479.2 / 489.8 ps                     431.0 / 422.6 ps
-cells placed             197,062, 3,725 hold buffers          196,862, 2,829 hold buffers
-die, core                563.22 x 128.52 um, 558.9 x 124.2    the same
-=======================  ===================================  =====================================
+=======================  =====================================  =====================================
+Figure                   Release 1.1                            Release 1.2
+=======================  =====================================  =====================================
+setup, worst             +48.9 ps (func and capture at SS)      +25.3 ps (shift at SS)
+setup, func and capture  +48.9 ps at SS                         +47.1 ps at SS
+hold, worst              +3.7 ps (shift at FF)                  +1.7 ps (shift at FF)
+hold, func and capture   +6.7 ps at FF                          +8.2 ps at FF
+slack items              54 of 54                               54 of 54
+electrical, gatesim      19 of 19, 24 of 24                     19 of 19, 24 of 24
+power (workload, TT)     262.3 mW                               262.1 mW
+IR drop, VDD / VSS       2.451% / 2.405%                        2.432% / 2.344%
+DRC, LVS                 pass                                   pass
+skew, clock slew         at most 66.7 ps and 72.7 ps            at most 56.2 ps and 69.5 ps
+fclk port register skew  within 41.65 ps                        21.2 ps at SS
+insertion, func (SS)     303.5 / 293.3 ps                       293.2 / 288.5 ps
+insertion, capture (SS)  338.5 / 327.5 ps                       327.6 / 323.2 ps
+insertion, shift (SS)    431.0 / 422.6 ps                       423.5 / 419.8 ps
+cells placed             196,862, 2,829 hold buffers            199,077, 2,476 hold buffers
+die, core                563.22 x 128.52 um, 558.9 x 124.2      the same
+=======================  =====================================  =====================================
 
 Insertion delay is given as lclk / fclk. Shift still misses the insertion
 delay limit of 350 ps, which the project's clock check judges, and the miss
-stands open with its cause in the sign-off configuration's pending list.
-
-The mended RTL (commit 9606db1) is laid out by the same flow, with the
-port register balance and the macro feeds within the row and tap fanouts
-(see Clock distribution), decap cells first in the fill, and the outline
-fixed at RTL freeze. That layout is not signed off: its whole sign-off has
-not run. On the layout before the last two flow changes the slack (54 of
-54) and electrical (19 of 19) checks pass, with setup at +25.4 ps (capture
-at SS) and hold at +1.8 ps (shift at FF).
+stands open with its cause in the sign-off configuration's pending list,
+as do the thin hold in shift at FF (+1.7 ps, a port input) and the lower
+setup margin in shift at SS (+25.3 ps, the port input scan_en into the
+lclk controller's scan enable synchronizer).
