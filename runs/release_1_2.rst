@@ -22,7 +22,8 @@ mode, as on release 1.1, so the command as a whole exited with an error,
 as the Makefile intends when either part fails. The miss stands in the
 pending list (row ``clock_insertion``).
 
-A ``make final`` at four threads in the working checkout of the same
+``make hold-buffers`` in the clone after the run counted 2,476 hold
+buffers in the final layout. A ``make final`` at four threads in the working checkout of the same
 commit, run beside the release run, gave the same synthesized netlist and
 the same final DEF byte for byte. The lock check passed 3 of 3 items
 against the locked limits, testbench and controller simulation. The run
@@ -146,6 +147,7 @@ IR drop, VDD / VSS             2.451% / 2.405%                    2.432% / 2.344
 synthesized cells              169,649                            171,978
 standard cells, placed         196,862                            199,077
 cell area                      28,872.6 um2                       29,030.5 um2
+hold buffers                   2,829                              2,476
 wire length                    1.85 m                             1.89 m
 sign-off command's time        4 h 8 min                          2 h 24 min
 =============================  =================================  =========================
