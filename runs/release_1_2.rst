@@ -123,6 +123,10 @@ four-state runs    PASS    RTL and final netlist
 views              PASS    LEF, GDS labels, pin orders, scan description, Liberty
 =================  ======  =====================================================
 
+After this record, the README and the documents landed, ``.ci/run``
+passed on a clean clone of commit af596a7 with an empty home folder
+(``make ci`` 2,178 s).
+
 Against release 1.1
 -------------------
 

@@ -100,7 +100,7 @@ clock figures of release 1.2.
 What is not signed off, or open (each miss a row in `signoff/pending` with its figure):
 
 - the rates of the requirements, measured at the ports by the rate bench
-  against a partner built like this block (record "Rate bench"): minimum
+  against a partner built like this block (record "Rates at the ports (RTL of 9469f1a)"): minimum
   reads alone on transmit at 1.12 dwords per cycle (row
   `transmit_rate_reads`), a two-class mix at 7.29 and 16-byte posted writes
   at 6.99 on receive (rows `receive_rate_two_classes` and
@@ -186,8 +186,8 @@ It runs the sign-off command on the lock, design, testbench, coverage and
 mutant checks, every unit bench, the flow through global placement, the floorplan and scan
 check, the equivalence check of the placed netlist against the RTL, and the
 early sign-off run on the placed layout. It takes about 25 to 40 minutes
-with six threads (`make ci` took 2,210 s in `.ci/run` on a clean clone of
-0a9ea63, beside other work on the machine).
+with six threads (`make ci` took 2,178 s in `.ci/run` on a clean clone of
+af596a7 with an empty home folder).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, ECO rounds
 included (14 min 49 s at the pinned four threads in release 1.2's run),
