@@ -693,6 +693,18 @@ The block has these limits as built.
 * A DLLP whose SDP is in dword 7 is passed on in the next block's cycle 3.
   If it and ``MAX_STARTS`` new DLLPs all end in that block, the last one is
   lost.
+* A TLP whose Length gives more payload than it carries, which the PCI
+  Express format makes malformed, is committed or refused by where it
+  ends: one that ends in the block of its STP with a Length above 8 dwords,
+  or any with a Length above 124, finds no room and is Nak'd. Its replays
+  come the same way and are Nak'd again, until REPLAY_NUM rolls over and
+  ``pipe_retrain_req`` pulses. This was read from the RTL; the testbench
+  sends such TLPs at some alignments only.
+* A TLP with data and a Length field of 0 is not Nak'd. It takes no payload
+  space and reaches the fabric with ``fab_rx_eop_dw`` 3; what it delivers
+  is undefined. No test checks the TLPs of its class behind it.
+* The payload dwords that a short TLP did not carry may read unknown (X)
+  on ``fab_rx_data`` in four-state simulation.
 
 Sizes and margins
 -----------------

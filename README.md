@@ -76,7 +76,7 @@ is the whole `make signoff` of release 1.1 (commit 7c69acf).
 | Ack beside back-to-back TLPs | within 28 lclk cycles plus the Ack coalescing timer of the TLP's last symbol (interface description, Latencies) | up to 28 plus the timer beside 64-dword writes (51 to 59 cycles over 10 probes, longest wait 60, with the timer at 32); 18 plus the timer on an idle link | bench `replay`, seed 1, built at commit bdd3662 (RTL 7c4a843) |
 | setup, func, capture and shift at SS, TT and FF | met | +25.3 ps (shift at SS, port input `scan_en`), +47.1 ps func and capture at SS; release 1.1: +48.9 ps | release 1.2 run, slack; release 1.1 run |
 | hold, every mode and corner | met | +1.7 ps (shift at FF, a port input), +8.2 ps func and capture at FF; release 1.1: +3.7 ps (shift at FF), +6.7 ps func and capture | release 1.2 run, slack; release 1.1 run |
-| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 171,519 without buffers and ties (171,978 synthesized); release 1.1: 169,119 | release 1.2 run, size; release 1.1 run |
+| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 171,519 without buffers and ties (171,978 synthesized); release 1.1: 169,120 | release 1.2 run, size; release 1.1 run |
 | SLVT share | at most 35% | 6.9% (release 1.1: 7.1%) | release 1.2 run, `make checks` |
 | outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 52.2% start; die 563.22 x 128.52 um, 72,385 um2 | release 1.2 run, `make checks` and goals |
 | skew | at most 80 ps per domain | at most 56.2 ps (lclk) and 49.2 ps (fclk), every mode and corner | release 1.2 run, `make checks` |
@@ -100,7 +100,9 @@ clock figures of release 1.2.
 What is not signed off, or open (each miss a row in `signoff/pending` with its figure):
 
 - the rates of the requirements, measured at the ports by the rate bench
-  against a partner built like this block (record "Rates at the ports (RTL of 9469f1a)"): minimum
+  against a partner built like this block (method in record "Rates at the
+  ports (RTL of 9469f1a)", figures of the mended RTL in record "Receive
+  store mends, port register balance and decap fill"): minimum
   reads alone on transmit at 1.12 dwords per cycle (row
   `transmit_rate_reads`), a two-class mix at 7.29 and 16-byte posted writes
   at 6.99 on receive (rows `receive_rate_two_classes` and
@@ -111,8 +113,8 @@ What is not signed off, or open (each miss a row in `signoff/pending` with its f
   long transmit TLPs, by the review's arithmetic on the loop that the rate
   bench measures; no bench run measures this rate;
 - the insertion delay in shift mode (row `clock_insertion`), 423.5 and 419.8 ps
-  at SS on release 1.2 (431.0 and 422.6 ps on release 1.1), about 45 ps
-  above its floor (record "Designed clock distribution"). The
+  at SS on release 1.2 (431.0 and 422.6 ps on release 1.1), about 45 to
+  49 ps above its floor of about 375 ps (record "Designed clock distribution"). The
   specification's clock table gives tclk no insertion limit, while the
   project's clock check holds shift to 350 ps;
 - the slack margins (row `slack_margins`): hold in shift at FF is +1.7 ps
@@ -124,7 +126,18 @@ What is not signed off, or open (each miss a row in `signoff/pending` with its f
   unreachable without a proof. Mutants 15, 22 and 23 survive as
   unreachable through the ports by any input that the specification
   allows, also without a proof. The mutants check passes with them, so they
-  have no row.
+  have no row;
+- the testbench's own weaknesses, none of them a miss of a figure: the
+  TLP behind a duplicate is sent at one block position and in the posted
+  class only; the Ack check after it asks for at least one Ack, not a
+  count; the beyond-credits phase assumes that the egress reads exactly 8
+  units ahead, and holds the partner's replay; a TLP refused at the third
+  end of a block is not sent; and no test sends TLPs of a class behind a
+  TLP with data and a Length field of 0. The receive behaviours that these
+  leave open are in the specification's Known limits;
+- the Ack figure in the targets table comes from a bench built on RTL
+  7c4a843; the replay run of release 1.2's bench check passed, but the
+  probe that measured 51 to 59 cycles was not run again on the mended RTL.
 
 The known limits are in the specification's Known limits section and in the
 integration notes.
