@@ -261,7 +261,8 @@ two before its END.
      - treated as a bad LCRC, Nak
      - 0x06
    * - TLP whose payload finds no room in its data region, which happens only
-       if the partner exceeds its data credits or Length is damaged
+       if the partner exceeds its data credits or Length is damaged (where
+       a damaged Length is refused: specification, section Known limits)
      - treated as a bad LCRC, Nak
      - 0x04
    * - configuration message that arrives before the configuration unit has

@@ -694,12 +694,19 @@ The block has these limits as built.
   If it and ``MAX_STARTS`` new DLLPs all end in that block, the last one is
   lost.
 * A TLP whose Length gives more payload than it carries, which the PCI
-  Express format makes malformed, is committed or refused by where it
-  ends: one that ends in the block of its STP with a Length above 8 dwords,
-  or any with a Length above 124, finds no room and is Nak'd. Its replays
-  come the same way and are Nak'd again, until REPLAY_NUM rolls over and
-  ``pipe_retrain_req`` pulses. This was read from the RTL; the testbench
-  sends such TLPs at some alignments only.
+  Express format makes malformed, is committed or refused by where its last
+  header or payload dword starts, wherever its LCRC and END stand. One whose
+  last header or payload dword starts in the block of its STP (STP at dword
+  d of the block and n header and payload dwords carried, d + n <= 8) with a
+  Length above 8 dwords, or any with a Length above 124, finds no room and
+  is Nak'd. One with d + n > 8 and a Length of 124 or less is judged like
+  any TLP, and committed if its region has room for that Length. A replay at
+  a refused position is Nak'd again, until REPLAY_NUM rolls over and
+  ``pipe_retrain_req`` pulses. The condition follows from the deframer,
+  which ends a TLP's last piece at the dword before its LCRC, and from the
+  store, which gives a TLP whose first piece is also its last only the short
+  room check of up to 8 dwords. A Length field of 0 is the next item. The
+  testbench sends such TLPs at some alignments only.
 * A TLP with data and a Length field of 0 is not Nak'd. It takes no payload
   space and reaches the fabric with ``fab_rx_eop_dw`` 3; what it delivers
   is undefined. No test checks the TLPs of its class behind it.
