@@ -48,11 +48,13 @@ mended layout (6bb2916)    GDS, sign-off parts  +25.4         0                +
 mended layout (f42f053)    GDS, make checks     +23.4 (flow)  0                +13.7      0         0 / --   --
 mended layout (0a9ea63)    GDS, make checks     +30.3 (flow)  0                +14.3      0         0 / --   --
 release 1.2 (88ab0ac)      whole sign-off       +47.1         0                +1.7       0         0 / 0    29,031
+documents (1dbf673)        whole sign-off       +47.1         0                +1.7       0         0 / 0    29,031
 =========================  ===================  ============  ===============  =========  ========  =======  ==========
 
 The records below say what each run decided. ``signoff.csv`` holds the
-figures that release 1.2's run wrote with ``--record``; the sign-off command
-generates it, and the record check of every later whole run compares with it.
+figures that release 1.2's run wrote with ``--record``, which the whole run
+of commit 1dbf673 wrote again unchanged; the sign-off command generates it,
+and the record check of every later whole run compares with it.
 
 .. toctree::
 
@@ -81,3 +83,4 @@ generates it, and the record check of every later whole run compares with it.
    repaired_signoff
    mended_layout
    release_1_2
+   signoff_1dbf673

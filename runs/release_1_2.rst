@@ -80,9 +80,9 @@ Worst slack in ps by the slack check, setup / hold:
 ========  ===============  ===============  ===============
 mode      SS               TT               FF
 ========  ===============  ===============  ===============
-func      +47.1 / +32.6    +214.8 / +20.6   +261.2 / +8.2
+func      +47.1 / +32.6    +213.5 / +20.6   +261.2 / +8.2
 shift     +25.3 / +32.6    +342.7 / +20.6   +409.2 / +1.7
-capture   +47.1 / +32.6    +211.3 / +20.6   +257.9 / +8.2
+capture   +47.1 / +32.6    +211.2 / +20.6   +257.9 / +8.2
 ========  ===============  ===============  ===============
 
 The worst setup path, shift at SS, runs from the port input ``scan_en``
