@@ -34,6 +34,12 @@ every mode at SS, TT and FF, in 2 h 53 min (record "Release run of release
 1.2" in [runs](runs/README.rst)). Its project checks passed except for the
 insertion delay in shift mode (423.5 / 419.8 ps at SS), as on release 1.1.
 
+Commit 1dbf673 changed the documents alone. The same command in a clean
+clone of it ended **SIGNOFF PASS** (27 checks passed; lock had no locked
+limits beside that clone, and a separate lock run there passed 3 of 3) in
+2 h 22 min, with the same netlist, final DEF and GDS as release 1.2, byte
+for byte, and the same figures (record "Whole sign-off of commit 1dbf673").
+
 Release 1.2 holds the mended RTL, frozen at commit f8dba4b and merged by
 commit 9606db1 (section RTL freeze). It carries the nine repairs of record
 "RTL repairs after release 1.1" and two mends of the receive store: a TLP
