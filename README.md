@@ -72,7 +72,9 @@ Each row below names the run of its figure: "release 1.2 run" is the whole
 `make signoff` of release 1.2 (commit 88ab0ac, the sign-off command and
 `make checks` in the same clone), "rate bench" is `make rates` on the
 mended RTL (merge 9606db1, the RTL of release 1.2), and "release 1.1 run"
-is the whole `make signoff` of release 1.1 (commit 7c69acf).
+is the whole `make signoff` of release 1.1 (commit 7c69acf). The whole
+`make signoff` of commit 1dbf673 gave the release 1.2 run's figures again
+on the same layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -205,8 +207,9 @@ It runs the sign-off command on the lock, design, testbench, coverage and
 mutant checks, every unit bench, the flow through global placement, the floorplan and scan
 check, the equivalence check of the placed netlist against the RTL, and the
 early sign-off run on the placed layout. It takes about 25 to 40 minutes
-with six threads (`make ci` took 2,178 s in `.ci/run` on a clean clone of
-af596a7 with an empty home folder).
+with six threads (`make ci` took 1,326 s in `.ci/run` on a clean clone of
+90fa03a with an empty home folder, and 2,068 s on a clean clone of 1dbf673
+while a whole `make signoff` ran beside it).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, ECO rounds
 included (14 min 49 s at the pinned four threads in release 1.2's run),
