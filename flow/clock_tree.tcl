@@ -80,14 +80,28 @@ proc clock_move_sinks {cluster net} {
   }
 }
 
+# Point at a distance along a path that runs upright from (x, y) to the
+# trunk's line and then along it to child_x
+proc clock_path_point {x y child_x trunk_y distance} {
+  set rise [expr {abs($trunk_y - $y)}]
+  if {$distance <= $rise} {
+    return [list $x [expr {$y + ($trunk_y >= $y ? $distance : -$distance)}]]
+  }
+  set along [expr {$distance - $rise}]
+  return [list [expr {$x + ($child_x >= $x ? $along : -$along)}] $trunk_y]
+}
+
 # Build the trunk as a balanced binary tree over the tap columns that hold
 # sinks, each node at the middle of its span on the trunk's line, so that
 # every column is reached over the same length. A node whose span has a
 # cell in the buffers dict drives each half through a buffer of its own,
-# which keeps the load of each buffer and its edge small. The nets of spans
-# in wide_spans join ::clock_wide_nets. The top node may stand elsewhere
-# (at the controller). Returns a dict of column to the net that feeds its taps.
-proc clock_trunk {block domain input_net columns first last column_width x0 trunk_y buffers wide_spans {place {}}} {
+# which keeps the load of each buffer and its edge small. A buffered half
+# whose path to the middle of its own span is longer than the reach gets
+# repeaters of the same cell, evenly spaced along that path, so that no
+# piece of it is longer than the reach. The nets of spans in wide_spans
+# join ::clock_wide_nets. The top node may stand elsewhere (at the
+# controller). Returns a dict of column to the net that feeds its taps.
+proc clock_trunk {block domain input_net columns first last column_width x0 trunk_y buffers wide_spans reach {place {}}} {
   set span [expr {$last - $first + 1}]
   if {$span == 1} { return [dict create $first $input_net] }
   set x [expr {$x0 + ($first + $last + 1) / 2.0 * $column_width}]
@@ -100,12 +114,23 @@ proc clock_trunk {block domain input_net columns first last column_width x0 trun
     if {![llength $used]} continue
     set net $input_net
     if {[dict exists $buffers $span]} {
-      set node [clock_cell $block [dict get $buffers $span] "${domain}_trunk_${first}_${last}_$side" $input_net $x $y]
+      set name "${domain}_trunk_${first}_${last}_$side"
+      set node [clock_cell $block [dict get $buffers $span] $name $input_net $x $y]
       set net [[$node findITerm Y] getNet]
       lappend ::clock_trunk_cells $node
       if {$span in $wide_spans} { lappend ::clock_wide_nets $net }
+      set child_x [expr {$x0 + ($low + $high + 1) / 2.0 * $column_width}]
+      set length [expr {abs($child_x - $x) + abs($trunk_y - $y)}]
+      set pieces [expr {max(int(ceil($length / $reach)), 1)}]
+      for {set index 1} {$index < $pieces} {incr index} {
+        lassign [clock_path_point $x $y $child_x $trunk_y [expr {$index * $length / $pieces}]] repeater_x repeater_y
+        set repeater [clock_cell $block [dict get $buffers $span] "${name}_repeater_$index" $net $repeater_x $repeater_y]
+        set net [[$repeater findITerm Y] getNet]
+        lappend ::clock_trunk_cells $repeater
+        if {$span in $wide_spans} { lappend ::clock_wide_nets $net }
+      }
     }
-    set nets [dict merge $nets [clock_trunk $block $domain $net $columns $low $high $column_width $x0 $trunk_y $buffers $wide_spans]]
+    set nets [dict merge $nets [clock_trunk $block $domain $net $columns $low $high $column_width $x0 $trunk_y $buffers $wide_spans $reach]]
   }
   return $nets
 }

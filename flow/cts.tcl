@@ -175,7 +175,7 @@ foreach domain {lclk fclk} {
 
   # Build the trunk from root buffers beside the controller's output to the columns
   set column_nets [clock_trunk $block $domain $root_net $columns 0 [expr {$clock_tap_columns - 1}] \
-    $column_width $core_x0 $trunk_y $clock_trunk_buffers $clock_wide_spans \
+    $column_width $core_x0 $trunk_y $clock_trunk_buffers $clock_wide_spans $clock_trunk_reach \
     [clock_place [$block findInst u_${domain}_occ.u_mode_mux.u_mux]]]
 
   # Cluster each tap's free registers under leaf buffers, and each gate's

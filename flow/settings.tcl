@@ -77,10 +77,17 @@ set pin_buffer_inset 3.0
 # fed over a balanced trunk from the controller. The nodes at these spans of
 # columns drive each half through a buffer of their own, the root's beside
 # the controller, and each column feeds each row through a row buffer.
+# A buffered half longer than the reach (in um) gets repeaters along it.
+# Timed on wires extracted from the final DEF by openroad, which gives the
+# widened trunk wires the default width's resistance (about 12 ohm/um on M6
+# and M7), buffers at spans 16 and 8 alone left the 190 um root halves and
+# the row buffers 120 um from their node at up to 124 ps of clock slew,
+# against the SDC's 80 ps.
 set clock_tap_columns 16
 set clock_tap_rows 2
 set clock_sparse_column 12
-set clock_trunk_buffers {16 BUFx24_ASAP7_75t_SL 8 BUFx24_ASAP7_75t_SL}
+set clock_trunk_buffers {16 BUFx24_ASAP7_75t_SL 8 BUFx24_ASAP7_75t_SL 4 BUFx24_ASAP7_75t_SL}
+set clock_trunk_reach 100
 set clock_row_buffer BUFx24_ASAP7_75t_SL
 # A row buffer that fed 12 taps left two of them at 80.4 ps of clock slew,
 # and one that fed 10 left a tap at 80.1 ps against the 80 ps limit; 9 taps
