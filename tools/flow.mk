@@ -50,7 +50,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tc
 
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/setup.tcl flow/settings.tcl $(ROUTER_PROCS) $(SDC_FILES)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clock_tree.tcl flow/setup.tcl flow/settings.tcl $(ROUTER_PROCS) $(SDC_FILES)
 	@echo "cts: $(FLOW_DIR)"
 	CORNERS="slow fast" SDC=constraints/func.sdc FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call ROUTER_RUN,cts) > $(FLOW_DIR)/4_cts.log 2>&1 || (tail -30 $(FLOW_DIR)/4_cts.log; exit 1)
