@@ -4,7 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set report_path $::env(CHECK_REPORT)
-set corner_libraries {slow SS fast FF}
+set corner_libraries {slow SS typical TT fast FF}
 if {![dict exists $corner_libraries $corner]} { error "clock tree: unknown corner $corner" }
 set suffix [dict get $corner_libraries $corner]
 source $::env(CHECK_SETTINGS)

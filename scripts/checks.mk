@@ -10,7 +10,7 @@ FINAL_SPEF ?= $(FLOW_DIR)/6_final.spef
 FLOORPLAN_DEF ?= $(FLOW_DIR)/2_floorplan.def
 FLOW_SETTINGS ?= flow/settings.tcl
 CHECK_MODES ?= func shift capture
-CHECK_CORNERS ?= slow fast
+CHECK_CORNERS ?= slow typical fast
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CHECK_TARGETS := check-outline check-vt-share check-scan check-clock-skew check-clock-slew occ-sim xprop-sim check-xprop-final \
@@ -74,9 +74,25 @@ check-xprop-final:
 	  if [ $$status -ne 0 ] || ! grep -q '^XPROP SIM PASS' $(XPROP_FINAL_DIR)/sim.log; then echo "xprop: FAIL"; exit 1; fi; \
 	  echo "xprop: PASS"
 
+# The final DEF's wires, extracted by openroad after reading the DEF as a
+# reader of the hand-off views does. It gives the widened trunk wires the
+# default width's resistance, where the flow's own extraction from its
+# database gives them their drawn width, so the clock checks judge the
+# distribution on the wires that the DEF's readers time.
+HAND_OFF_SPEF ?= $(CHECKS_DIR)/hand_off.spef
+
+$(HAND_OFF_SPEF): $(FINAL_DEF) scripts/extract_def.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	@echo "extract: wires of $(FINAL_DEF), log in $@.log"
+	@EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$@.tmp EXTRACT_SETTINGS=$(FLOW_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -exit scripts/extract_def.tcl > $@.log 2>&1 \
+	  || (tail -20 $@.log; rm -f $@.tmp; echo "extract: FAIL, the extraction ended in an error"; exit 1)
+	@grep -q '^extract: wires' $@.log || (tail -20 $@.log; rm -f $@.tmp; echo "extract: FAIL, the extraction did not finish"; exit 1)
+	@mv $@.tmp $@
+
 # One timing session for each mode and corner writes the clock arrivals and slews
 CLOCK_DIR ?= $(CHECKS_DIR)/clock
-CLOCK_PARASITICS ?= $(FINAL_SPEF)
+CLOCK_PARASITICS ?= $(HAND_OFF_SPEF)
 CLOCK_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).txt))
 
 $(CLOCK_DIR)/%.txt: $(FINAL_DEF) $(filter-out placement,$(CLOCK_PARASITICS)) scripts/check_clock_tree.tcl $(wildcard constraints/*.sdc) $(FLOW_SETTINGS)
