@@ -89,13 +89,14 @@ set clock_sparse_column 12
 set clock_trunk_buffers {16 BUFx24_ASAP7_75t_SL 8 BUFx24_ASAP7_75t_SL 4 BUFx24_ASAP7_75t_SL}
 set clock_trunk_reach 100
 set clock_row_buffer BUFx24_ASAP7_75t_SL
-# A row buffer that fed 12 taps left two of them at 80.4 ps of clock slew,
-# and one that fed 10 left a tap at 80.1 ps against the 80 ps limit; 9 taps
-# read at most 69.5 ps in func at SS and FF in a trial build
+# On the flow's own extraction, a row buffer that fed 12 taps left two of
+# them at 80.4 ps of clock slew, and one that fed 10 left a tap at 80.1 ps
+# against the 80 ps limit; 9 taps read at most 69.5 ps in func at SS and FF
+# in a trial build
 set clock_row_fanout 9
 
-# The nets from the root and the nodes of eight columns run 190 and 210 um
-# on M6 and M7, widened
+# The pieces of the root halves (about 96 um each) and the nets of the
+# eight-column nodes (about 70 um) run on M6 and M7, drawn widened
 set clock_wide_spans {16 8}
 set clock_trunk_layers M6-M7
 # The kit's next width after the minimum, 0.16 um, with its own spacing
