@@ -46,8 +46,8 @@ Variable          Default                          Used by
 ================  ===============================  ==========================================
 FINAL_V           build/flow/6_final.v             scan, SLVT share, four-state run
 FINAL_DEF         build/flow/6_final.def           clock checks, outline
-FINAL_SPEF        build/flow/6_final.spef          clock checks
-CLOCK_PARASITICS  ``$(FINAL_SPEF)``                clock checks; ``placement`` estimates wires
+HAND_OFF_SPEF     build/checks/hand_off.spef       clock checks: FINAL_DEF's wires, extracted
+CLOCK_PARASITICS  ``$(HAND_OFF_SPEF)``             clock checks; ``placement`` estimates wires
 FLOORPLAN_DEF     build/flow/2_floorplan.def       outline (starting utilization)
 FLOW_SETTINGS     flow/settings.tcl                outline, clock checks
 CHECK_JOBS        3                                parallel timing sessions, simulator threads
@@ -91,8 +91,20 @@ Clock arrival and skew
 ----------------------
 
 One timing session for each mode (``func``, ``shift``, ``capture``) and corner
-(SS and FF) reads the layout, one corner's Liberty, the mode's SDC and the
-extracted parasitics, and propagates the clocks. The session walks each
+(SS, TT and FF) reads the layout, one corner's Liberty, the mode's SDC and the
+extracted parasitics, and propagates the clocks.
+
+The parasitics are extracted from the final DEF by OpenROAD
+(``scripts/extract_def.tcl``), with the kit's extraction rules and with each
+cut layer given the kit's via resistance, read from the kit's
+``set_layer_rc -via`` lines, since the technology LEF gives none. Read from
+the DEF, the widened trunk wires take the default width's resistance, so
+these are the wires that a reader of the hand-off DEF times. On the layout
+of release 1.3 this extraction equals the sign-off command's parasitics but
+for the date line. The flow's own extraction (``build/flow/6_final.spef``)
+gives the widened wires their drawn width and the vias no resistance: on
+release 1.2's layout it read the clock slew at most 69.5 ps, where this
+extraction reads 124.3 ps. The session walks each
 clock from its port through buffers, clock gates and muxes to the register
 clock pins, and writes the arrival (late and early, rising edge) at each
 register and the slew at each pin of the walk to ``build/checks/clock``.

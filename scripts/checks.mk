@@ -6,7 +6,6 @@ CHECK_JOBS ?= 3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FINAL_DEF ?= $(FLOW_DIR)/6_final.def
 FINAL_V ?= $(FLOW_DIR)/6_final.v
-FINAL_SPEF ?= $(FLOW_DIR)/6_final.spef
 FLOORPLAN_DEF ?= $(FLOW_DIR)/2_floorplan.def
 FLOW_SETTINGS ?= flow/settings.tcl
 CHECK_MODES ?= func shift capture
