@@ -49,12 +49,13 @@ mended layout (f42f053)    GDS, make checks     +23.4 (flow)  0                +
 mended layout (0a9ea63)    GDS, make checks     +30.3 (flow)  0                +14.3      0         0 / --   --
 release 1.2 (88ab0ac)      whole sign-off       +47.1         0                +1.7       0         0 / 0    29,031
 documents (1dbf673)        whole sign-off       +47.1         0                +1.7       0         0 / 0    29,031
+release 1.3 (aadb3c4)      whole sign-off       +26.1         0                +6.3       0         0 / 0    29,113
 =========================  ===================  ============  ===============  =========  ========  =======  ==========
 
 The records below say what each run decided. ``signoff.csv`` holds the
-figures that release 1.2's run wrote with ``--record``, which the whole run
-of commit 1dbf673 wrote again unchanged; the sign-off command generates it,
-and the record check of every later whole run compares with it.
+figures that release 1.3's run wrote with ``--record``; the sign-off
+command generates it, and the record check of every later whole run
+compares with it.
 
 .. toctree::
 
@@ -84,3 +85,4 @@ and the record check of every later whole run compares with it.
    mended_layout
    release_1_2
    signoff_1dbf673
+   release_1_3
