@@ -11,56 +11,52 @@ vendor-defined message, link state, two on-chip clock controllers and full
 scan complete it. It is one flat ASAP7 block, `sokolov_dll`, with 24 SRAM
 macros.
 
-![Release 1.2, clock view](runs/release_1_2_clock.png)
+![Release 1.3, clock view](runs/release_1_3_clock.png)
 
-The picture is the layout of release 1.2, which `make final` builds at
-commit 88ab0ac, with its clock nets alone (record "Release run of release
-1.2" in [runs](runs/README.rst)): the standard cells in grey, the 24
+The picture is the layout of release 1.3, which `make final` builds at
+commit aadb3c4, with its clock nets alone (record "Release run of release
+1.3" in [runs](runs/README.rst)): the standard cells in grey, the 24
 macros, both clock controllers at the middle of the long edges and the
-clock nets, without the supply mesh and signal wires. The widened trunk
-runs along the middle of the core. The receive queues stand at the west
-end, the replay banks along the north edge at the east end, and the lane
-pins along the south edge in lane order. The layouts of earlier releases
-are shown in records "Designed clock distribution" (release 1.1) and
-"Clock distribution, scan order and hold buffers" (release 1.0).
+clock nets, without the supply mesh and signal wires. The trunk runs along
+the middle of the core. The receive queues stand at the west end, the
+replay banks along the north edge at the east end, and the lane pins along
+the south edge in lane order. The layouts of earlier releases are shown in
+records "Release run of release 1.2", "Designed clock distribution"
+(release 1.1) and "Clock distribution, scan order and hold buffers"
+(release 1.0).
 
 ## Status
 
-Release 1.2 is commit 88ab0ac, and it is the signed-off block. Its release
+Release 1.3 is commit aadb3c4, and it is the signed-off block. Its release
 run, one `make signoff THREADS=4 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`
-in a clean clone of that commit, ended **SIGNOFF PASS** (28 checks passed;
-frozen, antenna, rebuilt, levels, faults and record had nothing to judge),
-every mode at SS, TT and FF, in 2 h 53 min (record "Release run of release
-1.2" in [runs](runs/README.rst)). Its project checks passed except for the
-insertion delay in shift mode (423.5 / 419.8 ps at SS), as on release 1.1.
+in a clean clone of that commit with the locked limits beside it, ended
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels,
+faults and record had nothing to judge), every mode at SS, TT and FF, in
+2 h 43 min (record
+"Release run of release 1.3" in [runs](runs/README.rst)). Its project
+checks failed only on the insertion delay, which now misses in func and
+capture at SS as well as in shift (row `clock_insertion`).
 
-Commit 1dbf673 changed the documents alone. The same command in a clean
-clone of it ended **SIGNOFF PASS** (27 checks passed; lock had no locked
-limits beside that clone, and a separate lock run there passed 3 of 3) in
-2 h 22 min, with the same netlist, final DEF and GDS as release 1.2, byte
-for byte, and the same figures (record "Whole sign-off of commit 1dbf673").
+Release 1.3 changes the clock distribution alone; the RTL (frozen at
+commit f8dba4b, merged by commit 9606db1; section RTL freeze), testbench
+and constraints are release 1.2's. Timed on the final DEF's wires as OpenROAD
+26Q2 and the sign-off command extract them, the widened trunk wires take
+the default width's resistance, and release 1.2's layout had 34 clock tree
+pins over the SDC's 80 ps clock path slew in func at SS (up to 120.4 ps;
+124.3 ps at FF), at the ends of the two 190 um root halves and at row
+buffers up to 120 um from their node, in every mode and at every corner.
+The clock tree stage now puts a repeater at the middle of each root half
+and a buffer at each four-column node, which brings the worst clock slew to
+68.0 ps on that extraction, in every mode at SS, TT and FF. The extra depth
+costs 21 to 27 ps of insertion delay. The project's clock checks now time
+the trees on that extraction, with the kit's via resistances, at SS, TT and
+FF; they gave at most 69.5 ps of clock slew on release 1.2's layout with
+the flow's own extraction, which gives the widened wires their drawn width.
 
-Release 1.2 holds the mended RTL, frozen at commit f8dba4b and merged by
-commit 9606db1 (section RTL freeze). It carries the nine repairs of record
-"RTL repairs after release 1.1" and two mends of the receive store: a TLP
-that carries fewer payload dwords than its Length no longer shifts the TLPs
-of its class behind it, and a new TLP within credits right behind a
-duplicate is no longer Nak'd. Each fault has phases in the testbench that
-fail on the RTL it was found in and pass now (record "Receive store mends,
-port register balance and decap fill").
-
-The flow changed with it: the clock tree stage puts a buffer ahead of each
-clock leaf whose port registers arrive early, which brought the earliest
-fclk port register from 47.1 ps ahead of their mean on the layout of
-commit 7c4a843 to 21.2 ps (limit 41.65 ps); a macro clock pin is fed only
-from a row buffer or tap with room in its fanout, and a row buffer drives
-at most 9 taps, which holds the clock slew to 69.5 ps against 80; the route
-and ECO stages route the nets at the router's last markers again; the fill
-takes decap cells first, which let the sign-off command run three timing
-sessions side by side (2 h 24 min against 4 h 8 min for release 1.1); and
-the floorplan holds the 460 rows of the outline fixed at RTL freeze. The
-flow has no ECO script or patch of a layout of its own: its ECO rounds are
-stages of the flow.
+Release 1.2 (commit 88ab0ac) stays buildable with `make final` at that
+commit; its release run ended SIGNOFF PASS (record "Release run of release
+1.2"), and commit 1dbf673, which changed the documents alone, gave the same
+layout and figures (record "Whole sign-off of commit 1dbf673").
 
 Release 1.1 (commit 7c69acf) stays buildable with `make final` at that
 commit. The layout of commit 7c4a843, whose whole `make signoff` failed the
@@ -68,42 +64,43 @@ clocks check on the skew of the fclk port registers (record "Whole sign-off
 of the repaired layout"), is superseded.
 
 The design is one level, so its flat timing is the sign-off command's own.
-Each row below names the run of its figure: "release 1.2 run" is the whole
-`make signoff` of release 1.2 (commit 88ab0ac, the sign-off command and
+Each row below names the run of its figure: "release 1.3 run" is the whole
+`make signoff` of release 1.3 (commit aadb3c4, the sign-off command and
 `make checks` in the same clone), "rate bench" is `make rates` on the
-mended RTL (merge 9606db1, the RTL of release 1.2), and "release 1.1 run"
-is the whole `make signoff` of release 1.1 (commit 7c69acf). The whole
-`make signoff` of commit 1dbf673 gave the release 1.2 run's figures again
-on the same layout.
+mended RTL (merge 9606db1, the RTL of releases 1.2 and 1.3), and "release
+1.2 run" is the whole `make signoff` of release 1.2 (commit 88ab0ac). The
+clock rows of release 1.2 name the check that read them: its release run
+read them on the flow's own extraction, and the project's clock check of
+release 1.3 read its layout again on the DEF's wires.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 with minimum completions and posted TLPs; 1.12 with minimum reads alone (miss) | release 1.2 run, bench `workload`; rate bench `tx_reads` |
-| receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 with three classes; 7.29 with two classes against a partner built like this block, no PHY latency (miss) | release 1.2 run, bench `workload`; rate bench `rx_three_classes`, `rx_two_classes` |
+| transmit rate, back-to-back minimum TLPs | at least 8.0 dwords per cycle | 8.0 with minimum completions and posted TLPs; 1.12 with minimum reads alone (miss) | release 1.3 run, bench `workload`; rate bench `tx_reads` |
+| receive rate, mixed-class minimum TLPs | 8 dwords per cycle | 8.0 with three classes; 7.29 with two classes against a partner built like this block, no PHY latency (miss) | release 1.3 run, bench `workload`; rate bench `rx_three_classes`, `rx_two_classes` |
 | receive rate, 16-byte posted writes alone | 8 dwords per cycle | 6.99 against a partner built like this block (miss) | rate bench `rx_posted_writes` |
 | Ack beside back-to-back TLPs | within 28 lclk cycles plus the Ack coalescing timer of the TLP's last symbol (interface description, Latencies) | up to 28 plus the timer beside 64-dword writes (51 to 59 cycles over 10 probes, longest wait 60, with the timer at 32); 18 plus the timer on an idle link | bench `replay`, seed 1, built at commit bdd3662 (RTL 7c4a843) |
-| setup, func, capture and shift at SS, TT and FF | met | +25.3 ps (shift at SS, port input `scan_en`), +47.1 ps func and capture at SS; release 1.1: +48.9 ps | release 1.2 run, slack; release 1.1 run |
-| hold, every mode and corner | met | +1.7 ps (shift at FF, a port input), +8.2 ps func and capture at FF; release 1.1: +3.7 ps (shift at FF), +6.7 ps func and capture | release 1.2 run, slack; release 1.1 run |
-| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 171,519 without buffers and ties (171,978 synthesized); release 1.1: 169,120 | release 1.2 run, size; release 1.1 run |
-| SLVT share | at most 35% | 6.9% (release 1.1: 7.1%) | release 1.2 run, `make checks` |
-| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 52.2% start; die 563.22 x 128.52 um, 72,385 um2 | release 1.2 run, `make checks` and goals |
-| skew | at most 80 ps per domain | at most 56.2 ps (lclk) and 49.2 ps (fclk), every mode and corner | release 1.2 run, `make checks` |
-| insertion delay, pin to flop | at most 350 ps | func 293.2 / 288.5 ps, capture 327.6 / 323.2 ps; shift 423.5 / 419.8 ps at SS (open) | release 1.2 run, `make checks` |
-| clock slew | the SDC's 80 ps | at most 69.5 ps, every mode at SS and FF | release 1.2 run, `make checks` |
-| scan shift | every chain | 16 chains, every bit | release 1.2 run, `make checks` |
-| fclk port register skew | at most 5% of the period (41.65 ps) | 21.2 ps at SS (lclk 21.5 ps against 50), every mode and corner | release 1.2 run, clocks |
-| IR drop | at most 3% per rail | VDD 2.432%, VSS 2.344% at 262.1 mW (workload run, TT) | release 1.2 run, power and IR |
-| DRC, LVS | none | no marker outside the 15 rules that stock blocks break; LVS passes | release 1.2 run, drc and lvs |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | release 1.2 run, coverage |
-| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 100% of control (20 of 20) | release 1.2 run, mutants |
-| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.2 run, gatesim |
+| setup, func, capture and shift at SS, TT and FF | met | +21.5 ps (capture at SS, port input `fab_tx_data[164]`), +26.1 ps func at SS, +185.3 ps shift at SS; release 1.2: +25.3 ps (shift at SS), +47.1 ps func and capture | release 1.3 run, slack; release 1.2 run |
+| hold, every mode and corner | met | +6.3 ps (shift at FF, port input `pipe_rx_data[239]`), +13.8 ps func and capture at FF; release 1.2: +1.7 ps (shift at FF), +8.2 ps func and capture | release 1.3 run, slack; release 1.2 run |
+| cells | about 165,000 planned, 330,000 ceiling, 495,000 allowed | 171,519 without buffers and ties (171,978 synthesized), as release 1.2 | release 1.3 run, size |
+| SLVT share | at most 35% | 7.4% (release 1.2: 6.9%) | release 1.3 run, `make checks` |
+| outline | 4.5:1, 52% starting utilization; die at most 72,386 um2 | core 558.9 x 124.2 um (4.500), 52.2% start; die 563.22 x 128.52 um, 72,385 um2 | release 1.3 run, `make checks` and goals |
+| skew | at most 80 ps per domain | at most 64.3 ps (lclk) and 41.9 ps (fclk), every mode and corner, on the DEF's wires | release 1.3 run, `make checks` |
+| insertion delay, pin to flop | at most 350 ps | at SS on the DEF's wires: func 355.4 / 337.8 ps (lclk misses by 5.4), capture 389.7 / 372.4 ps, shift 504.2 / 487.6 ps (open); release 1.2's layout on the same wires: func 328.6 / 316.6, capture 362.8 / 351.2, shift 478.0 / 466.5 ps | release 1.3 run, `make checks`; release 1.2's layout read by the same check |
+| clock slew | the SDC's 80 ps | at most 68.0 ps on the DEF's wires, every mode at SS, TT and FF; release 1.2's layout on the same wires: up to 124.3 ps, 31 to 34 pins over in every mode and corner (its release run read 69.5 ps on the flow's extraction) | release 1.3 run, `make checks`; release 1.2's layout read by the same check |
+| scan shift | every chain | 16 chains, every bit | release 1.3 run, `make checks` |
+| fclk port register skew | at most 5% of the period (41.65 ps) | 16.8 ps at SS (lclk 21.3 ps against 50), every mode and corner | release 1.3 run, clocks |
+| IR drop | at most 3% per rail | VDD 2.261%, VSS 2.539% at 262.2 mW (workload run, TT) | release 1.3 run, power and IR |
+| DRC, LVS | none | no marker outside the 14 rules that stock blocks break; LVS passes | release 1.3 run, drc and lvs |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | release 1.3 run, coverage |
+| mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 100% of control (20 of 20) | release 1.3 run, mutants |
+| gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.3 run, gatesim |
 
-What is signed off: the sign-off command's whole run on release 1.2. The
+What is signed off: the sign-off command's whole run on release 1.3. The
 hand-off views (GDS, LEF, Liberty at SS, TT and FF written one corner a
 session, netlist, SPEF, flattened SDC of each mode, pin orders and the scan
 description) build from the layout with `make views`. The integration
 notes give the chip team what it needs to place the block twice, with the
-clock figures of release 1.2.
+clock figures of release 1.3.
 
 What is not signed off, or open (each miss a row in `signoff/pending` with its figure):
 
@@ -120,15 +117,17 @@ What is not signed off, or open (each miss a row in `signoff/pending` with its f
   a class streamed alone from about 0.78 to about 0.64 TLPs per cycle beside
   long transmit TLPs, by the review's arithmetic on the loop that the rate
   bench measures; no bench run measures this rate;
-- the insertion delay in shift mode (row `clock_insertion`), 423.5 and 419.8 ps
-  at SS on release 1.2 (431.0 and 422.6 ps on release 1.1), about 45 to
-  49 ps above its floor of about 375 ps (record "Designed clock distribution"). The
-  specification's clock table gives tclk no insertion limit, while the
-  project's clock check holds shift to 350 ps;
-- the slack margins (row `slack_margins`): hold in shift at FF is +1.7 ps
-  at a port input, below the 4 to 6 ps by which flat timing at a top can
-  read hold inside a block worse than the block alone, and the worst setup
-  is +25.3 ps;
+- the insertion delay (row `clock_insertion`): on the DEF's wires at SS,
+  func 355.4 ps in lclk (fclk 337.8 ps meets), capture 389.7 and 372.4 ps
+  and shift 504.2 and 487.6 ps, against 350. Release 1.2's layout read on
+  the same wires already missed in capture (362.8 / 351.2 ps) and shift; the
+  repeaters and four-column buffers that hold the clock slew within 80 ps
+  add 21 to 27 ps. The specification's clock table gives tclk no insertion
+  limit, while the project's clock check holds shift to 350 ps;
+- the slack margins (row `slack_margins`): hold in shift at FF is +6.3 ps
+  at a port input, at the edge of the 4 to 6 ps by which flat timing at a
+  top can read hold inside a block worse than the block alone, and the
+  worst setup is +21.5 ps (capture at SS, a fabric port input);
 - mutant 3 (dll_rx_queue skid region, row `mutant_3`) survives. It inverts
   the region hold for one lane alone, which no run reaches, and is argued
   unreachable without a proof. Mutants 15, 22 and 23 survive as
@@ -144,7 +143,7 @@ What is not signed off, or open (each miss a row in `signoff/pending` with its f
   TLP with data and a Length field of 0. The receive behaviours that these
   leave open are in the specification's Known limits;
 - the Ack figure in the targets table comes from a bench built on RTL
-  7c4a843; the replay run of release 1.2's bench check passed, but the
+  7c4a843; the replay run of release 1.3's bench check passed, but the
   probe that measured 51 to 59 cycles was not run again on the mended RTL.
 
 The known limits are in the specification's Known limits section and in the
@@ -208,14 +207,14 @@ mutant checks, every unit bench, the flow through global placement, the floorpla
 check, the equivalence check of the placed netlist against the RTL, and the
 early sign-off run on the placed layout. It takes about 25 to 40 minutes
 with six threads (`make ci` took 1,326 s in `.ci/run` on a clean clone of
-90fa03a with an empty home folder, and 2,068 s on a clean clone of 1dbf673
+90fa03a with an empty home folder, and 1,999 s on a clean clone of 06d59ac
 while a whole `make signoff` ran beside it).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, ECO rounds
-included (14 min 49 s at the pinned four threads in release 1.2's run),
+included (14 min 16 s at the pinned four threads in release 1.3's run),
 writes the hand-off views (3 minutes), runs the whole sign-off command at
-SIGNOFF_THREADS jobs (2 h 24 min at eight in release 1.2's run) and then
-the project's own checks (`make checks`, 10 minutes), and fails if either
+SIGNOFF_THREADS jobs (2 h 11 min at eight in release 1.3's run) and then
+the project's own checks (`make checks`, 15 minutes), and fails if either
 fails. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. Only SIGNOFF PASS is a sign-off.
 
