@@ -118,12 +118,12 @@ the chip's budget.
 =====  =================  =====================================
 Rail   Drop in the block  Left to the top, of 3% at the cells
 =====  =================  =====================================
-VDD    2.432% (17.0 mV)   0.568% (4.0 mV)
-VSS    2.344% (16.4 mV)   0.656% (4.6 mV)
+VDD    2.261% (15.8 mV)   0.739% (5.2 mV)
+VSS    2.539% (17.8 mV)   0.461% (3.2 mV)
 =====  =================  =====================================
 
 These figures come from the static IR drop check of the sign-off command in
-the release run of release 1.2 (commit 88ab0ac), at 262.1 mW (activity of
+the release run of release 1.3 (commit aadb3c4), at 262.2 mW (activity of
 the workload run, TT), which is about 374 mA per rail. The power is an
 estimate, because it takes the macros at the specification's full-rate
 figures and their views are typical-only. Two instances draw about 524 mW.
@@ -141,8 +141,9 @@ tclk   100 MHz     test controller, asynchronous to both  west end, y = 60.636 u
 
 lclk and fclk each pass through their clock controller beside the pin and
 then through a distribution of their own that reaches the whole length of
-the block: root buffers beside the controller, a balanced trunk over 16
-columns on widened M6 and M7 wires, row buffers, taps and leaves (see the
+the block: root buffers beside the controller, a repeater at the middle of
+each root half, a balanced trunk over 16 columns with buffers at its
+eight-column and four-column nodes, row buffers, taps and leaves (see the
 specification, Clock distribution). In shift, tclk runs from the west pin to
 both controllers on one repeated line and then through the same
 distributions. No path inside the block is timed between the three clocks,
@@ -150,28 +151,40 @@ so their phases are free. Both fast clocks must run while either reset pin
 is low, in both test modes and whenever you expect the link to come up.
 tclk may stop in func.
 
+The trunk's widest wires are drawn on M6 and M7 at 0.16 um under a
+non-default rule that the DEF carries. OpenROAD 26Q2 extracts them from the
+DEF with the default width's resistance, about three times the drawn
+width's, and the sign-off command's parasitics are that same extraction.
+Every clock figure below is timed on it: the final DEF's wires extracted by
+OpenROAD 26Q2 with the kit's rules and via resistances.
+
 The insertion delay below is taken from the clock pin to the latest register
 or macro clock pin of each domain, in the clock reports of the layout that
-``make final`` builds for release 1.2 (commit 88ab0ac), read by the project's
-clock check in its release run. Skew within a domain is at most 56.2 ps
-(lclk) and 49.2 ps (fclk) at SS and 40.6 ps and 39.2 ps at FF, and the clock
-slew is at most 69.5 ps, in every mode.
+``make final`` builds for release 1.3 (commit aadb3c4), read by the
+project's clock check. Skew within a domain is at most 64.3 ps (lclk) and
+41.9 ps (fclk) at SS and 49.0 ps and 34.7 ps at FF. The clock slew is at
+most 68.0 ps at any clock tree pin, in every mode at SS, TT and FF, against
+the SDC's 80 ps.
 
-=======  ===========  ======  ========  ========
-Mode     Clock (pin)  Domain  SS (ps)   FF (ps)
-=======  ===========  ======  ========  ========
-func     lclk         lclk    293.2     202.1
-func     fclk         fclk    288.5     199.9
-capture  lclk         lclk    327.6     224.1
-capture  fclk         fclk    323.2     222.1
-shift    tclk         lclk    423.5     289.4
-shift    tclk         fclk    419.8     287.8
-=======  ===========  ======  ========  ========
+=======  ===========  ======  ========  ========  ========
+Mode     Clock (pin)  Domain  SS (ps)   TT (ps)   FF (ps)
+=======  ===========  ======  ========  ========  ========
+func     lclk         lclk    355.4     289.0     255.2
+func     fclk         fclk    337.8     274.1     241.4
+capture  lclk         lclk    389.7     315.2     277.2
+capture  fclk         fclk    372.4     300.6     263.6
+shift    tclk         lclk    504.2     413.5     366.8
+shift    tclk         fclk    487.6     399.3     353.5
+=======  ===========  ======  ========  ========  ========
 
-The specification's limit is 350 ps. Func and capture meet it. Shift misses
-it at SS by 73.5 ps and 69.8 ps, because tclk first crosses about 280 um from
-the west end to the controllers, and that miss is open on the sign-off
-pending list.
+The specification's limit is 350 ps. At SS, func misses it in lclk by
+5.4 ps, capture by 39.7 ps and 22.4 ps, and shift by 154.2 ps and 137.6
+ps, since tclk first crosses about 280 um from the west end to the
+controllers. These misses are open on the sign-off pending list. The
+repeaters and four-column buffers that hold the clock slew within 80 ps
+on these wires cost 21 to 27 ps of it: on the same extraction, the layout
+of release 1.2 reads func 328.6 / 316.6 ps and capture 362.8 / 351.2 ps at
+SS, with up to 124.3 ps of clock slew.
 
 Port timing
 -----------
@@ -426,24 +439,28 @@ estimates until the macros are characterized at every corner.
 Known limits
 ------------
 
-Release 1.2 (commit 88ab0ac) is signed off: its whole sign-off run ended
-SIGNOFF PASS. It meets setup (worst +25.3 ps, shift at SS; +47.1 ps in func
-and capture) and hold (worst +1.7 ps, shift at FF) in every mode at SS, TT
-and FF, its
-electrical, power, IR drop, DRC and LVS checks pass, and the gate-level
+Release 1.3 (commit aadb3c4) is signed off: its whole sign-off run ended
+SIGNOFF PASS. It meets setup (worst +21.5 ps, capture at SS; +26.1 ps in
+func) and hold (worst +6.3 ps, shift at FF) in every mode at SS, TT and FF,
+its electrical, power, IR drop, DRC and LVS checks pass, and the gate-level
 tests pass on the synthesized and the final netlist, every test at every
-seed. The insertion delay in shift mode still misses the specification's
-limit, which the project's own clock check judges, and stands open. The
-limits below apply to the block as built.
+seed. The insertion delay misses the specification's limit at SS in func
+(lclk), capture and shift, which the project's own clock check judges, and
+stands open. The limits below apply to the block as built.
 
-* The insertion delay in shift mode (423.5 ps and 419.8 ps at SS) is over
-  the specification's 350 ps (see Clocks). Func and capture meet it.
-  Release 1.0 (commit 2041d2c) missed it in capture and shift as well.
-* Hold inside the block is thin at FF (+1.7 ps in shift, at the port input
-  ``pipe_rx_data[117]``, and +8.2 ps in func and capture). Flat timing at the top can read hold inside
-  a block a few ps worse than the block alone, because the parasitics at the
-  block edge and the top's clock arrival differ. Time shift hold at FF flat,
-  with the block's netlist and SPEF, before tape-out.
+* The insertion delay at SS is over the specification's 350 ps in func in
+  lclk (355.4 ps; fclk 337.8 ps meets), in capture (389.7 ps and 372.4 ps)
+  and in shift (504.2 ps and 487.6 ps), timed on the DEF's wires (see
+  Clocks). At TT and FF, func and capture meet it.
+* The clock slew is at most 68.0 ps on the DEF's wires, against the SDC's
+  80 ps, with OpenROAD 26Q2 giving the trunk's widened wires the default
+  width's resistance as it reads the DEF (see Clocks).
+* Hold inside the block is +6.3 ps in shift at FF, at the port input
+  ``pipe_rx_data[239]``, and +13.8 ps in func and capture. Flat timing at
+  the top can read hold inside a block a few ps worse than the block alone,
+  because the parasitics at the block edge and the top's clock arrival
+  differ. Time shift hold at FF flat, with the block's netlist and SPEF,
+  before tape-out.
 * The macros have typical-only views, so the Liberty views, the power and
   every macro timing figure are estimates.
 * A sustained stream of minimum TLPs of one class alone runs at about 0.78

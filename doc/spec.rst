@@ -884,8 +884,8 @@ draw 70 mW (8 at 4 mW, 6 at 3 mW and 10 at 2 mW), and with the logic the block
 should draw about 150 mW, about 210 mA per rail. The supplies therefore use a
 mesh on M8 and M9 above the signal layers, M5 straps over the macros' M4
 supply pins, and supply pins on M9. With the activity of the workload run at
-TT, the layout of release 1.2 draws 262.1 mW, and its static drop is 2.432%
-on VDD and 2.344% on VSS (its release run). The macro figures rest on their typical-only views, so the
+TT, the layout of release 1.3 draws 262.2 mW, and its static drop is 2.261%
+on VDD and 2.539% on VSS (its release run). The macro figures rest on their typical-only views, so the
 power and the drop are estimates.
 
 Floorplan
@@ -941,16 +941,25 @@ built by the clock tree stage's script and not by a tree builder:
 * A balanced binary trunk runs from the controller to the middle of every
   column along the core's middle line, so that every column is reached over
   the same length. Two root buffers stand beside the controller, one for
-  each half of the core, and each node that spans eight columns drives each
-  of its halves through a buffer of its own. These nets run 190 to 210 um on
-  M6 and M7 in the kit's second width (0.16 um, spaced 0.072 um).
-* At each column's node, row buffers feed each row's taps, at most 10 taps
-  each. A tap drives at most 14 leaf buffers or gate copies, a leaf buffer at
-  most 24 registers.
+  each half of the core, and each node that spans eight or four columns
+  drives each of its halves through a buffer of its own. A buffered half
+  longer than 100 um gets repeaters along it, so that no piece is longer:
+  each root half, about 190 um from the controller to its eight-column
+  node, has one repeater at its middle. The nets of the root halves and of
+  the eight-column nodes run on M6 and M7, drawn in the kit's second width
+  (0.16 um, spaced 0.072 um). Extracted from the DEF, as the sign-off
+  command and the project's clock checks extract them, these wires take the
+  default width's resistance, and the clock slew is held within the SDC's
+  80 ps on that extraction.
+* Each buffer of a four-column node feeds the row buffers of its two
+  columns, at most about 52 um away, and the row buffers at each column's node feed each
+  row's taps, at most 9 taps each. A tap drives at most 14 leaf buffers or
+  gate copies, a leaf buffer at most 24 registers.
 * Each clock gate is copied into every tap that holds its registers, one copy
   for every 12 of them, and the copy is then the leaf of those registers.
   Gated and free registers therefore sit at the same depth: controller,
-  root, trunk node, row buffer, tap, leaf.
+  root, root repeater, eight-column node, four-column node, row buffer,
+  tap, leaf.
 * A domain's port registers, those on paths from or to its ports (PIPE for
   lclk, fabric for fclk), must each stand within 5% of the period of their
   mean arrival. A leaf whose port registers lead that mean by more than
@@ -1071,38 +1080,45 @@ electrical rules, the power grid and IR drop, DRC and LVS. The area and
 outline figures in the sections above are the estimates that fixed the
 floorplan, from ideal clocks and the macros' typical-only views.
 
-Release 1.2 is commit 88ab0ac. Its layout is the mended RTL (merge
-9606db1) with the designed clock distribution, the port register balance
-and the macro feeds within the row and tap fanouts (see Clock
-distribution), decap cells first in the fill and the outline fixed at RTL
-freeze, built from an empty folder. Its whole sign-off run ended SIGNOFF
-PASS, and it and the project's checks in the same run give these figures,
-beside those of release 1.1 (commit 7c69acf).
+Release 1.3 is commit aadb3c4. Its layout is release 1.2's RTL (merge
+9606db1) with the designed clock distribution, now with a repeater on each
+root half and buffers at the four-column nodes (see Clock distribution),
+the port register balance, the macro feeds within the row and tap fanouts,
+decap cells first in the fill and the outline fixed at RTL freeze, built
+from an empty folder. Its whole sign-off run ended SIGNOFF PASS, and it and
+the project's checks in the same run give these figures, beside those of
+release 1.2 (commit 88ab0ac). The clock figures of both are timed on the
+final DEF's wires with the kit's via resistances, as the sign-off command
+extracts them. Release 1.2's layout was read so after its release; its
+release run had read them on the flow's own extraction (insertion at SS
+func 293.2 / 288.5 ps, capture 327.6 / 323.2 ps, shift 423.5 / 419.8 ps,
+clock slew at most 69.5 ps).
 
 =======================  =====================================  =====================================
-Figure                   Release 1.1                            Release 1.2
+Figure                   Release 1.2                            Release 1.3
 =======================  =====================================  =====================================
-setup, worst             +48.9 ps (func and capture at SS)      +25.3 ps (shift at SS)
-setup, func and capture  +48.9 ps at SS                         +47.1 ps at SS
-hold, worst              +3.7 ps (shift at FF)                  +1.7 ps (shift at FF)
-hold, func and capture   +6.7 ps at FF                          +8.2 ps at FF
+setup, worst             +25.3 ps (shift at SS)                 +21.5 ps (capture at SS)
+setup, func and capture  +47.1 ps at SS                         +26.1 / +21.5 ps at SS
+hold, worst              +1.7 ps (shift at FF)                  +6.3 ps (shift at FF)
+hold, func and capture   +8.2 ps at FF                          +13.8 ps at FF
 slack items              54 of 54                               54 of 54
 electrical, gatesim      19 of 19, 24 of 24                     19 of 19, 24 of 24
-power (workload, TT)     262.3 mW                               262.1 mW
-IR drop, VDD / VSS       2.451% / 2.405%                        2.432% / 2.344%
+power (workload, TT)     262.1 mW                               262.2 mW
+IR drop, VDD / VSS       2.432% / 2.344%                        2.261% / 2.539%
 DRC, LVS                 pass                                   pass
-skew, clock slew         at most 66.7 ps and 72.7 ps            at most 56.2 ps and 69.5 ps
-fclk port register skew  within 41.65 ps                        21.2 ps at SS
-insertion, func (SS)     303.5 / 293.3 ps                       293.2 / 288.5 ps
-insertion, capture (SS)  338.5 / 327.5 ps                       327.6 / 323.2 ps
-insertion, shift (SS)    431.0 / 422.6 ps                       423.5 / 419.8 ps
-cells placed             196,862, 2,829 hold buffers            199,077, 2,476 hold buffers
+clock slew               up to 124.3 ps, over 80 in every mode  at most 68.0 ps
+skew                     at most 62.1 ps                        at most 64.3 ps
+fclk port register skew  21.2 ps at SS                          16.8 ps at SS
+insertion, func (SS)     328.6 / 316.6 ps                       355.4 / 337.8 ps
+insertion, capture (SS)  362.8 / 351.2 ps                       389.7 / 372.4 ps
+insertion, shift (SS)    478.0 / 466.5 ps                       504.2 / 487.6 ps
+cells placed             199,077, 2,476 hold buffers            199,483, 3,127 hold buffers
 die, core                563.22 x 128.52 um, 558.9 x 124.2      the same
 =======================  =====================================  =====================================
 
-Insertion delay is given as lclk / fclk. Shift still misses the insertion
-delay limit of 350 ps, which the project's clock check judges, and the miss
-stands open with its cause in the sign-off configuration's pending list,
-as do the thin hold in shift at FF (+1.7 ps, a port input) and the lower
-setup margin in shift at SS (+25.3 ps, the port input scan_en into the
-lclk controller's scan enable synchronizer).
+Insertion delay is given as lclk / fclk. The insertion delay limit of 350
+ps, which the project's clock check judges, is missed at SS in func (lclk),
+capture and shift, and the misses stand open with their cause in the
+sign-off configuration's pending list, as do the setup margin (+21.5 ps,
+capture at SS, the fabric port input fab_tx_data[164]) and the hold in
+shift at FF (+6.3 ps, a PIPE port input).
