@@ -40,8 +40,8 @@ counted 3,127 hold buffers in the final layout (2,476 on release 1.2).
 A ``make final`` at four threads in the working checkout, run before and
 beside the release run, gave the same synthesized netlist, final netlist,
 final DEF and GDS byte for byte. ``.ci/run`` passed on a clean clone of
-commit 06d59ac (a later commit that changes documents, a comment and the
-pending list) with an empty home folder while the release run went on
+commit 06d59ac (a later commit that changes documents, comments, the
+pending list and an unused make variable) with an empty home folder while the release run went on
 (``make ci`` 1,999 s).
 
 Clock slew on the DEF's wires
