@@ -53,8 +53,9 @@ which gives the trunk's widened M6 and M7 wires their drawn width (0.16 um)
 and the vias no resistance, and read at most 69.5 ps. Extracted from the
 final DEF by OpenROAD 26Q2, as the sign-off command's parasitics are, those
 wires take the default width's resistance: the net from the west lclk root
-buffer to its eight-column node read 2,708 ohm against 802 ohm on the
-flow's extraction. Timed so, with the kit's via resistances, the layout of
+buffer to its eight-column node read 2,708 ohm in the sign-off command's
+parasitics of release 1.2's layout, its vias included, against 802 ohm
+on the flow's extraction. Timed so, with the kit's via resistances, the layout of
 release 1.2 has clock tree pins over the limit in every mode at every
 corner. The table gives, for each mode and corner, the worst clock tree pin
 and the number of pins over 80 ps, read by the project's slew check after
