@@ -182,8 +182,9 @@ The specification's limit is 350 ps. At SS, func misses it in lclk by
 ps, since tclk first crosses about 280 um from the west end to the
 controllers. These misses are open on the sign-off pending list. The
 repeaters and four-column buffers that hold the clock slew within 80 ps
-on these wires cost 21 to 27 ps of it: on the same extraction, the layout
-of release 1.2 reads func 328.6 / 316.6 ps and capture 362.8 / 351.2 ps at
+on these wires cost 21 to 27 ps of it: on the same extraction (the clock
+check of commit aadb3c4 on release 1.2's final DEF, record "Release run of
+release 1.3" in the runs), the layout of release 1.2 reads func 328.6 / 316.6 ps and capture 362.8 / 351.2 ps at
 SS, with up to 124.3 ps of clock slew.
 
 Port timing

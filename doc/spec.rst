@@ -1089,7 +1089,9 @@ from an empty folder. Its whole sign-off run ended SIGNOFF PASS, and it and
 the project's checks in the same run give these figures, beside those of
 release 1.2 (commit 88ab0ac). The clock figures of both are timed on the
 final DEF's wires with the kit's via resistances, as the sign-off command
-extracts them. Release 1.2's layout was read so after its release; its
+extracts them. Release 1.2's layout was read so after its release, by the
+clock checks of commit aadb3c4 on its final DEF (record "Release run of
+release 1.3" in the runs); its
 release run had read them on the flow's own extraction (insertion at SS
 func 293.2 / 288.5 ps, capture 327.6 / 323.2 ps, shift 423.5 / 419.8 ps,
 clock slew at most 69.5 ps).

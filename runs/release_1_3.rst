@@ -41,8 +41,9 @@ A ``make final`` at four threads in the working checkout, run before and
 beside the release run, gave the same synthesized netlist, final netlist,
 final DEF and GDS byte for byte. ``.ci/run`` passed on a clean clone of
 commit 06d59ac (a later commit that changes documents, comments, the
-pending list and an unused make variable) with an empty home folder while the release run went on
-(``make ci`` 1,999 s).
+pending list and an unused make variable) with an empty home folder while
+the release run went on (``make ci`` 1,999 s), and again on a clean clone
+of commit c0335db, alone on the machine (``make ci`` 2,369 s).
 
 Clock slew on the DEF's wires
 -----------------------------

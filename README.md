@@ -43,15 +43,18 @@ and constraints are release 1.2's. Timed on the final DEF's wires as OpenROAD
 26Q2 and the sign-off command extract them, the widened trunk wires take
 the default width's resistance, and release 1.2's layout had 34 clock tree
 pins over the SDC's 80 ps clock path slew in func at SS (up to 120.4 ps;
-124.3 ps at FF), at the ends of the two 190 um root halves and at row
+124.3 ps at FF; the project's slew check of commit aadb3c4 run on release
+1.2's final DEF, record "Release run of release 1.3"), at the ends of the two 190 um root halves and at row
 buffers up to 120 um from their node, in every mode and at every corner.
 The clock tree stage now puts a repeater at the middle of each root half
 and a buffer at each four-column node, which brings the worst clock slew to
-68.0 ps on that extraction, in every mode at SS, TT and FF. The extra depth
+68.0 ps on that extraction, in every mode at SS, TT and FF (release 1.3
+run, `make checks`). The extra depth
 costs 21 to 27 ps of insertion delay. The project's clock checks now time
 the trees on that extraction, with the kit's via resistances, at SS, TT and
-FF; they gave at most 69.5 ps of clock slew on release 1.2's layout with
-the flow's own extraction, which gives the widened wires their drawn width.
+FF; in release 1.2's release run they gave at most 69.5 ps of clock slew
+on the flow's own extraction, which gives the widened wires their drawn
+width.
 
 Release 1.2 (commit 88ab0ac) stays buildable with `make final` at that
 commit; its release run ended SIGNOFF PASS (record "Release run of release
@@ -70,8 +73,10 @@ Each row below names the run of its figure: "release 1.3 run" is the whole
 mended RTL (merge 9606db1, the RTL of releases 1.2 and 1.3), and "release
 1.2 run" is the whole `make signoff` of release 1.2 (commit 88ab0ac). The
 clock rows of release 1.2 name the check that read them: its release run
-read them on the flow's own extraction, and the project's clock check of
-release 1.3 read its layout again on the DEF's wires.
+read them on the flow's own extraction, and "release 1.2's layout read by
+the same check" is the project's clock check of commit aadb3c4 run on
+release 1.2's final DEF, on the DEF's wires (record "Release run of release
+1.3").
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -117,15 +122,16 @@ What is not signed off, or open (each miss a row in `signoff/pending` with its f
   a class streamed alone from about 0.78 to about 0.64 TLPs per cycle beside
   long transmit TLPs, by the review's arithmetic on the loop that the rate
   bench measures; no bench run measures this rate;
-- the insertion delay (row `clock_insertion`): on the DEF's wires at SS,
-  func 355.4 ps in lclk (fclk 337.8 ps meets), capture 389.7 and 372.4 ps
-  and shift 504.2 and 487.6 ps, against 350. Release 1.2's layout read on
-  the same wires already missed in capture (362.8 / 351.2 ps) and shift; the
+- the insertion delay (row `clock_insertion`): on the DEF's wires at SS
+  (release 1.3 run, `make checks`), func 355.4 ps in lclk (fclk 337.8 ps
+  meets), capture 389.7 and 372.4 ps and shift 504.2 and 487.6 ps, against
+  350. Release 1.2's layout read on the same wires by the same check already
+  missed in capture (362.8 / 351.2 ps) and shift; the
   repeaters and four-column buffers that hold the clock slew within 80 ps
   add 21 to 27 ps. The specification's clock table gives tclk no insertion
   limit, while the project's clock check holds shift to 350 ps;
-- the slack margins (row `slack_margins`): hold in shift at FF is +6.3 ps
-  at a port input, at the edge of the 4 to 6 ps by which flat timing at a
+- the slack margins (row `slack_margins`, release 1.3 run, slack): hold in
+  shift at FF is +6.3 ps at a port input, at the edge of the 4 to 6 ps by which flat timing at a
   top can read hold inside a block worse than the block alone, and the
   worst setup is +21.5 ps (capture at SS, a fabric port input);
 - mutant 3 (dll_rx_queue skid region, row `mutant_3`) survives. It inverts
