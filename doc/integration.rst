@@ -440,9 +440,10 @@ estimates until the macros are characterized at every corner.
 Known limits
 ------------
 
-Release 1.3 (commit aadb3c4) is signed off: its whole sign-off run ended
-SIGNOFF PASS. It meets setup (worst +21.5 ps, capture at SS; +26.1 ps in
-func) and hold (worst +6.3 ps, shift at FF) in every mode at SS, TT and FF,
+Release 1.3 (commit aadb3c4) is not signed off. In its release run the
+sign-off command ended SIGNOFF PASS, but the project's clock check failed
+on the insertion delay, so ``make signoff`` as a whole failed. It meets
+setup (worst +21.5 ps, capture at SS; +26.1 ps in func) and hold (worst +6.3 ps, shift at FF) in every mode at SS, TT and FF,
 its electrical, power, IR drop, DRC and LVS checks pass, and the gate-level
 tests pass on the synthesized and the final netlist, every test at every
 seed. The insertion delay misses the specification's limit at SS in func

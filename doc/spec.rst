@@ -1085,9 +1085,11 @@ Release 1.3 is commit aadb3c4. Its layout is release 1.2's RTL (merge
 root half and buffers at the four-column nodes (see Clock distribution),
 the port register balance, the macro feeds within the row and tap fanouts,
 decap cells first in the fill and the outline fixed at RTL freeze, built
-from an empty folder. Its whole sign-off run ended SIGNOFF PASS, and it and
-the project's checks in the same run give these figures, beside those of
-release 1.2 (commit 88ab0ac). The clock figures of both are timed on the
+from an empty folder. It is not signed off: in its release run the
+sign-off command ended SIGNOFF PASS, but the project's clock check failed
+on the insertion delay, so ``make signoff`` as a whole failed. The sign-off
+command and the project's checks in that run give these figures, beside
+those of release 1.2 (commit 88ab0ac). The clock figures of both are timed on the
 final DEF's wires with the kit's via resistances, as the sign-off command
 extracts them. Release 1.2's layout was read so after its release, by the
 clock checks of commit aadb3c4 on its final DEF (record "Release run of

@@ -13,7 +13,8 @@ ran, and took 619 s. Verdict::
 
 The project's checks pass except the clock check, which fails on the
 insertion delay of capture and shift mode alone. That miss stands in the
-pending list with its best figure and cause.
+pending list with its best figure and cause, and release 1.0 is not signed
+off.
 
 The build folder of the clone held a copy of the final layout, which
 ``make final`` had built from an empty folder with the same layout scripts

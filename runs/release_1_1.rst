@@ -17,7 +17,8 @@ then ``make checks`` (7 min), 4 h 25 min (15,924 s) in all. Verdict::
 ``make checks`` then failed on one figure, the insertion delay in shift
 mode, so the command as a whole exited with an error, as the Makefile
 intends when either part fails. The miss stands in the pending list (row
-``clock_insertion``) with its floor and cause.
+``clock_insertion``) with its floor and cause, and release 1.1 is not
+signed off.
 
 The clone's synthesized netlist, its placed, clock tree and routed DEFs,
 and its final DEF, netlist, SPEF and GDS are byte-identical to those of the

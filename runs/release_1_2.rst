@@ -20,7 +20,7 @@ checks`` (10 min), 2 h 53 min in all. Verdict::
 ``make checks`` then failed on one figure, the insertion delay in shift
 mode, as on release 1.1, so the command as a whole exited with an error,
 as the Makefile intends when either part fails. The miss stands in the
-pending list (row ``clock_insertion``).
+pending list (row ``clock_insertion``), and release 1.2 is not signed off.
 
 ``make hold-buffers`` in the clone after the run counted 2,476 hold
 buffers in the final layout. A ``make final`` at four threads in the working checkout of the same

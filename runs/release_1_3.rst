@@ -31,8 +31,8 @@ checks`` (15 min), 2 h 43 min in all. Verdict::
 delay, now in func (lclk) and capture at SS as well as in shift, so the
 command as a whole exited with an error (status 2), as the Makefile
 intends when either part fails. The misses stand in the pending list (row
-``clock_insertion``). The clock slew check passed in every mode at SS, TT
-and FF. The lock check passed 3 of 3 items. The run wrote
+``clock_insertion``), and release 1.3 is not signed off. The clock slew
+check passed in every mode at SS, TT and FF. The lock check passed 3 of 3 items. The run wrote
 ``runs/signoff.csv`` (16 figures), which the record check of later whole
 runs compares with. ``make hold-buffers`` in the clone after the run
 counted 3,127 hold buffers in the final layout (2,476 on release 1.2).

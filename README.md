@@ -27,15 +27,16 @@ records "Release run of release 1.2", "Designed clock distribution"
 
 ## Status
 
-Release 1.3 is commit aadb3c4, and it is the signed-off block. Its release
-run, one `make signoff THREADS=4 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`
-in a clean clone of that commit with the locked limits beside it, ended
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels,
-faults and record had nothing to judge), every mode at SS, TT and FF, in
-2 h 43 min (record
-"Release run of release 1.3" in [runs](runs/README.rst)). Its project
-checks failed only on the insertion delay, which now misses in func and
-capture at SS as well as in shift (row `clock_insertion`).
+Release 1.3 is commit aadb3c4. **It is not signed off.** Its release run,
+one `make signoff THREADS=4 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record` in a
+clean clone of that commit with the locked limits beside it, took 2 h 43
+min (record "Release run of release 1.3" in [runs](runs/README.rst)). In
+it the sign-off command ended SIGNOFF PASS (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge), every
+mode at SS, TT and FF, but the project's clock check failed on the
+insertion delay, which misses in func (lclk) and capture at SS as well as
+in shift (row `clock_insertion`), so `make signoff` as a whole failed.
+The rates and the other misses listed below stand open as well.
 
 Release 1.3 changes the clock distribution alone; the RTL (frozen at
 commit f8dba4b, merged by commit 9606db1; section RTL freeze), testbench
@@ -57,14 +58,20 @@ on the flow's own extraction, which gives the widened wires their drawn
 width.
 
 Release 1.2 (commit 88ab0ac) stays buildable with `make final` at that
-commit; its release run ended SIGNOFF PASS (record "Release run of release
-1.2"), and commit 1dbf673, which changed the documents alone, gave the same
-layout and figures (record "Whole sign-off of commit 1dbf673").
+commit. It is not signed off either: in its release run the sign-off
+command ended SIGNOFF PASS, but the project's clock check failed on the
+insertion delay in shift (record "Release run of release 1.2"). Commit
+1dbf673, which changed the documents alone, gave the same layout and
+figures (record "Whole sign-off of commit 1dbf673").
 
 Release 1.1 (commit 7c69acf) stays buildable with `make final` at that
-commit. The layout of commit 7c4a843, whose whole `make signoff` failed the
-clocks check on the skew of the fclk port registers (record "Whole sign-off
-of the repaired layout"), is superseded.
+commit. It is not signed off, for the same reason: its project checks
+failed on the insertion delay in shift (record "Release run of release
+1.1"). Release 1.0 (commit 2041d2c) is not signed off: its project checks
+failed on the insertion delay in capture and shift (record "Release run
+of release 1.0"). The layout of commit 7c4a843, whose whole `make signoff`
+failed the clocks check on the skew of the fclk port registers (record
+"Whole sign-off of the repaired layout"), is superseded.
 
 The design is one level, so its flat timing is the sign-off command's own.
 Each row below names the run of its figure: "release 1.3 run" is the whole
@@ -100,14 +107,15 @@ release 1.2's final DEF, on the DEF's wires (record "Release run of release
 | mutants | at least 85% of all, 70% in control | 86.7% of all (26 of 30), 100% of control (20 of 20) | release 1.3 run, mutants |
 | gate-level tests | every test | 24 of 24, synthesized and final netlist | release 1.3 run, gatesim |
 
-What is signed off: the sign-off command's whole run on release 1.3. The
+What passed: the sign-off command's whole run on release 1.3 (SIGNOFF
+PASS), and every check of `make checks` but the insertion delay. The
 hand-off views (GDS, LEF, Liberty at SS, TT and FF written one corner a
 session, netlist, SPEF, flattened SDC of each mode, pin orders and the scan
 description) build from the layout with `make views`. The integration
 notes give the chip team what it needs to place the block twice, with the
 clock figures of release 1.3.
 
-What is not signed off, or open (each miss a row in `signoff/pending` with its figure):
+What is open, so that release 1.3 is not signed off (each miss a row in `signoff/pending` with its figure):
 
 - the rates of the requirements, measured at the ports by the rate bench
   against a partner built like this block (method in record "Rates at the
@@ -222,7 +230,9 @@ writes the hand-off views (3 minutes), runs the whole sign-off command at
 SIGNOFF_THREADS jobs (2 h 11 min at eight in release 1.3's run) and then
 the project's own checks (`make checks`, 15 minutes), and fails if either
 fails. `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`. Only SIGNOFF PASS is a sign-off.
+`runs/signoff.csv`. The block is signed off only when one `make signoff`
+passes as a whole: the sign-off command ends SIGNOFF PASS and every
+project check passes.
 
 Other targets: `make place`, `make final` (the routed block), `make views`
 (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, flattened SDC of the
