@@ -45,6 +45,15 @@ pending list and an unused make variable) with an empty home folder while
 the release run went on (``make ci`` 1,999 s), and again on a clean clone
 of commit c0335db, alone on the machine (``make ci`` 2,369 s).
 
+Commit 314ecbf changes the documents and these records alone: it says that
+no release so far is signed off, since each release run's ``make checks``
+failed on the insertion delay. On it, ``signoff run
+signoff/sokolov_dll.toml --only design,lock`` with its own output folder
+passed 14 of 14 and 3 of 3 items (sign-off command version 1.6d), and
+``.ci/run`` passed on a clean clone with an empty home folder (``make ci``
+2,255 s). No layout run and no ``make signoff`` ran on it; its layout is
+that of commit aadb3c4.
+
 Clock slew on the DEF's wires
 -----------------------------
 
